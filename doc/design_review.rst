@@ -1,0 +1,142 @@
+IMPU design review
+==================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part
+in it. They worked concrete cases through it and recomputed its budgets. Cases R1 to R15 came from
+the first review and were fixed in the plan. Cases S1 to S5 came from the second review of the fixed
+plan and were settled by the rules in *IMPU specification*, Decisions. Every case names the bench
+run, model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With rows written whole, a lone completion beat among full-rate posted writes waits without
+       limit for a write slot while later posted writes pass it.
+     - high
+     - The two beats of a row lie in two banks with their own addresses, so each beat is written
+       alone in the next write slot. A four-beat queue per bank covers the imbalance.
+     - the bank model, workload run (second phase)
+   * - R2
+     - Posted writes alternating with completions read every row twice from one row register, so
+       only 256 bits a cycle leave.
+     - high
+     - Each bank reads its own half row in every read slot, and egress prefetches one beat per
+       class.
+     - workload run (second phase, ``FIGURE payload_bits_per_cycle``)
+   * - R3
+     - At 8 lanes, or when a table write takes a cycle, one-beat writes at one a cycle overwrite
+       each other in the lookup stage and the posted queue head never gets a verdict.
+     - high
+     - A lookup queue in arrival order, bounded by the checked header credits, feeds the lookup.
+     - tables run with the lookup-queue assertion, first synthesis counts at 8, 16 and 32 lanes
+   * - R4
+     - A core reset with writes inside the block and credits held by the controller either overruns
+       the queues or loses credits, and a cut TLP shifts later beats at the bridge.
+     - high
+     - ``rx_active`` and ``tx_active`` stay low from the first reset cycle to the end of the table
+       clear. Partners drop credits and partial TLPs, and initial credits are granted when they
+       rise.
+     - reset_core and reset_both runs, checking credit counts and TLP boundaries
+   * - R5
+     - The lanes compared request *n*'s entries with request *n*\ +1's page pair.
+     - high
+     - The page pair travels with its request and is registered at the lanes with the entries.
+     - faults run, back-to-back requests of different contexts with different verdicts
+   * - R6
+     - A partial commit over a word with a double-bit error re-encodes the corrupted bits as valid,
+       so a region silently grows.
+     - high
+     - A commit that reads an uncorrectable word writes nothing, answers SLVERR and logs a record. A
+       four-entry commit reads nothing and repairs the word.
+     - ecc run, double error, partial commit, then repair
+   * - R7
+     - Writes from a device pass and wait on tx credits, software revokes the region and hands the
+       pages on, and the queued writes land in the new owner's memory.
+     - high
+     - A change applies to lookups that start after its B response, and ``SYNC`` reports when every
+       earlier-checked request has left or been dropped.
+     - tables run, revocation with passed writes held by tx credits
+   * - R8
+     - The two macro rows with a 14 um gap need 275.6 um of a 277 um core, so 4% less cell area
+       breaks the floorplan.
+     - high
+     - The gap is a routing channel without cells, and the outline must hold the stack with at least
+       5 um to spare before it is frozen.
+     - floorplan run and check
+   * - R9
+     - Choosing any multiple of 4 lanes nearest the cell target can give 28 lanes, which halves the
+       rate for 7% of the area.
+     - medium
+     - Only 8, 16 and 32 lanes are supported, and the default is the supported value nearest 78,000.
+     - elaboration of other values fails, first synthesis counts
+   * - R10
+     - Moving a region with two AXI writes leaves an enabled entry that spans both ranges between
+       them.
+     - medium
+     - Entries are staged and committed in one read-modify-write of the word.
+     - tables run, lookups every cycle during a commit
+   * - R11
+     - A register write or fault-log read during a core reset is lost or never answered.
+     - medium
+     - Every core register, table or log access answers SLVERR while ``rx_active`` is 0.
+     - reset_core, reset_cfg and reset_both runs, accesses during and in the first cycle after
+   * - R12
+     - A blocked request, a poisoned beat and an AXI read meet at the single-port log SRAM, and a
+       record vanishes without being counted.
+     - medium
+     - A record queue sits ahead of the SRAM, reads take the cycles without a write, and every record
+       that finds no room is counted as lost.
+     - faultlog run
+   * - R13
+     - A 25 um lane channel is 63% full and takes 2,048 pins from both sides on the same tracks.
+     - medium
+     - Lane channels are 40 um (39%), and the AXI slave and fault log move to the east strip.
+     - floorplan run and check, lane channel density and congestion in runs/
+   * - R14
+     - With checkerboard bumps both rails share each bump column, so one M7 strap per column cannot
+       take its feed points.
+     - medium
+     - A VDD and a VSS strap on M7 straddle each bump column, each fed at its own rail's bumps.
+     - IR-drop run with feed points from the bump map
+   * - R15
+     - A mix of writes, reads and completions cannot reach one request and 512 bits a cycle even in
+       a correct design, so it cannot show the rate.
+     - medium
+     - The rate is measured on 64-byte posted writes, and on posted writes alternating with
+       completions. Mixed traffic serves ordering and latency.
+     - workload run and its FIGURE lines, mixed run
+   * - S1
+     - After a core reset, the rest of a half-sent ingress TLP would be taken as later payload.
+     - high
+     - Settled by decision 1. The controller abandons every started TLP when ``rx_active`` falls.
+     - reset_core run
+   * - S2
+     - Registering every port makes the AXI slave give a second B or R response to a master that
+       holds ready at 1.
+     - high
+     - Settled by decision 2. The two ready inputs feed the response registers directly (924 ps).
+     - axi run with ready held high
+   * - S3
+     - After a core reset the bridge could grant credits for space still occupied by older TLPs.
+     - high
+     - Settled by decision 3. The bridge grants only free space and the rest as it drains.
+     - ordering run with the bridge stalled through the reset
+   * - S4
+     - The reset value of the protection enable was undefined, so traffic after a core reset could
+       pass unchecked.
+     - high
+     - Settled by decision 4. ``CTRL.enable`` resets to 0 and requests are blocked with
+       ``DISABLED``.
+     - faults run with traffic straight after a core reset
+   * - S5
+     - The permission an AtomicOp needs was undefined.
+     - medium
+     - Settled by decision 5. One region must contain it with both enables set.
+     - faults run with atomics against read-only and write-only regions

@@ -1,0 +1,573 @@
+IMPU specification
+==================
+
+The Tsessebe-IMPU is the inbound memory-protection unit that sits between a PCIe Gen5 x16 root-port
+controller and the SoC fabric bridge. The chip has two of them, one behind each root port, and they
+keep the attached accelerators and camera aggregators out of each other's memory. Every inbound
+memory request is matched to one of 64 contexts by its requester ID, and its page range is checked
+against the 32 regions of that context while its payload waits in an SRAM buffer. Requests that pass
+leave at the east edge in PCIe order. A blocked write is dropped, a blocked non-posted request leaves
+as a header flagged for a Completer Abort, and every block is logged. Software programs the tables,
+reads the fault log and takes an interrupt over an AXI4-Lite port.
+
+The block is built on ASAP7 with M8 and M9 removed, at 1.05 GHz. At 32 region lanes it takes one
+request and 512 payload bits every cycle. It is about 78,000 instances plus 20 SRAM macros, and it is
+closed as one flat level (``impu``). The binding paths, the page-pair fan-out and the verdict gather,
+cross every unit, so a partition would put its budgets right on them. Because there is one level,
+flat timing is the sign-off timing and no budget is shared out between levels.
+
+Everything seen at the pins and registers is specified in *IMPU interface*, and the contracts between
+the units in *IMPU microarchitecture*. This page gives the plan behind them: the pipeline, the
+memories, the floorplan, the power and clock structure, the budgets and the verification.
+
+RTL freeze: not yet declared.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pins
+     - period
+     - clocks
+   * - ``core_clk``
+     - ``core_clk``
+     - 952 ps (1.05 GHz)
+     - every datapath register and all 20 SRAMs
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 1904 ps (525 MHz)
+     - the AXI4-Lite slave and its registers
+   * - ``scan_clk``
+     - ``core_clk`` and ``cfg_clk``
+     - 10 ns
+     - every scan flop, in shift mode only
+
+The chip's clock controller divides ``cfg_clk`` from ``core_clk``, and their rising edges are aligned
+at our pins. We therefore time the two as synchronous clocks, and no synchronizer sits between them.
+A value that goes from ``core_clk`` to ``cfg_clk`` must be held for two core cycles or passed by a
+level handshake, because only every other core edge has a ``cfg_clk`` edge. In shift mode the clock
+controller drives ``scan_clk`` onto both clock pins, so the block has no clock mux. No clock is
+asynchronous in functional mode.
+
+There are two modes, each with its own constraints: functional (``scan_en`` held at 0) and scan shift
+(``scan_en`` held at 1). Every clock has 30 ps setup and 8 ps hold uncertainty, and timing uses 5%
+OCV at the slow (SS, 0.63 V, 100 C) and fast corners.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``core_rst_n`` and ``cfg_rst_n``, asserted asynchronously
+by the chip. Each goes through a two-flop synchronizer (``impu_sync``) and one more register, and is
+then a synchronous reset fanned out to its domain. We use no asynchronous reset because the ASAP7
+scan flops have none.
+
+Each reset must be held low for at least 8 ``core_clk`` cycles, which is 4 ``cfg_clk`` cycles. A
+domain is in reset from at most 3 cycles of its clock after the pin falls until 3 cycles after it
+rises, so even the shortest reset gives each domain at least three cycles of internal reset. That
+is enough to clear every register of the domain and any level handshake that it has open with the
+other. The two resets may come in any order and overlap in any way.
+
+A core reset alone empties the ingress, the lookup pipeline, the buffer, the queues and the fault
+log, clears ``CTRL``, the counters and ``ERR_INJECT``, and drops every tx credit. ``rx_active`` and
+``tx_active`` fall at most 5 cycles after ``core_rst_n`` falls. When the reset ends, the block clears
+the stream and region tables in 256 cycles and then raises ``rx_active`` and ``tx_active`` together.
+Until then the controller holds no credits, the bridge discards any partial TLP, and the AXI slave
+answers every access to a core register, a table or the fault log with SLVERR. Protection comes back
+disabled (see `Decisions`_).
+
+A configuration reset alone restarts the AXI slave, clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and the
+staging registers, and holds ``cfg_irq`` at 0. The slave takes no transfer and gives no response
+while it is in reset. Traffic, protection and the fault log carry on, because the enable bit and the
+tables live in the core domain. The exact rules are in *IMPU interface*, Resets.
+
+Units
+-----
+
+Every unit is one module in its own file. SRAMs sit behind one wrapper per macro type
+(``impu_sram_256x32`` and so on), clock gates behind ``impu_clock_gate`` (an ICG cell whose test
+enable is ``scan_en``), and synchronizers behind ``impu_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``impu_ingress``
+     - rx registers, header decode, first and last page, SEC-DED encode (eight (72,64) codes per
+       beat), credit return
+   * - ``impu_stream_lookup``
+     - lookup queue, stream table read and correction, bus tag compare, context
+   * - ``impu_region_check``
+     - eight region table reads and their correction, ``LANES`` lanes, verdict gather
+   * - ``impu_region_lane``
+     - containment, partial overlap and permission test of one region entry
+   * - ``impu_delivery``
+     - buffer banks, class queues and descriptors, ordering, tx credits, egress SEC-DED check
+   * - ``impu_fault_log``
+     - record queue, fault log SRAM, read and write pointers, lost-record count
+   * - ``impu_config``
+     - AXI4-Lite slave on ``cfg_clk``, registers, table commits, fault log reads, error injection,
+       core state and table clear, ``cfg_irq``
+
+Pipeline
+--------
+
+Headers enter a lookup queue in arrival order. The lookup pipeline takes the next entry when its
+lanes are free and no configuration access holds the table SRAMs, and an empty queue is bypassed.
+The queue holds 64 entries, one for each header credit of the two checked classes (32 posted and 32
+non-posted), so it cannot overflow at 8 lanes or while configuration takes a cycle. Completions carry
+no address and skip the lookup, but keep their place in the ordering.
+
+The table below follows one 64-byte posted write at 32 lanes without contention. Cycle 0 is the cycle
+in which the header is in the rx header register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - header path
+     - payload path
+   * - 0
+     - rx header register
+     - rx data register
+   * - 1
+     - decode, last-page adder, stream table address
+     - SEC-DED encode
+   * - 2
+     - stream entry read and corrected, context registered
+     - bank queue
+   * - 3
+     - context to the eight region SRAMs, page pair sent toward the lane channels
+     - half-row write (write slot)
+   * - 4
+     - region words read and corrected, entries and page pair registered at the lanes
+     -
+   * - 5
+     - 32 lane results registered
+     -
+   * - 6
+     - verdict gather registered
+     -
+   * - 7
+     - verdict written into the descriptor
+     -
+   * - 8 to 9
+     - egress picks the queue head, half-row read in the next read slot
+     -
+   * - 10
+     - half row registered in the buffer channel
+     -
+   * - 11
+     - beat selected into the tx register, first beat at the port
+     -
+
+The write and read slots alternate, so cycles 3 and 8 to 9 include up to one cycle of waiting for
+the right slot. The first beat is at the ``tx_`` pins in cycle 11 at worst, which leaves 3 cycles of
+the 14-cycle bound for register stages that placement may add on long wires. The page pair travels
+with its request and is registered at the lanes in the same cycle as the corrected entries, so a
+lane never compares one request's pages with another request's entries.
+
+Lane count
+----------
+
+The sizing parameter is ``LANES``, a parameter of ``impu``. A lookup reads ``LANES/4`` region SRAMs a
+cycle and takes ``32/LANES`` cycles, so only values that divide the eight SRAMs evenly over whole
+cycles are supported. Any other value stops elaboration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles per lookup
+     - requests a cycle
+     - payload bits a cycle (64-byte writes)
+     - lookup latency added
+   * - 32
+     - 1
+     - 1
+     - 512
+     - 0
+   * - 16
+     - 2
+     - 1/2
+     - 256
+     - 1 cycle
+   * - 8
+     - 4
+     - 1/4
+     - 128
+     - 3 cycles
+
+The default of ``LANES`` is the supported value whose first synthesis count is nearest 78,000
+instances, and the testbench never overrides it. The 14-cycle bound is stated at 32 lanes only. The
+sign-off command takes about 110,000 cells in one level on this machine. We expect about 95,000 at
+32 lanes once scan, the clock tree and repair are added, so a first synthesis above about 105,000
+cells brings the lane count down before a partition is considered.
+
+Memories
+--------
+
+The kit's SRAM models are stubs, so the project keeps a behavioural model of each macro. Their
+Liberty is typical only, so sign-off derates them by 10% and every figure that rests on them is an
+estimate. Bit positions of the stored words are given in *IMPU interface*, SEC-DED codes and Error
+injection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - organization
+     - word
+     - power for IR
+   * - stream table
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - indexed by {device, function}
+     - 26 data bits (valid, bus tag, context), 6 check bits
+     - 0.8 mW
+   * - region tables RT0 to RT7
+     - ``fakeram7_64x256``
+     - 8
+     - 33.25 x 46.8
+     - RT\ *k* holds regions 4\ *k* to 4\ *k*\ +3, addressed by context
+     - four 58-bit entries, 9 check bits, 15 zero bits
+     - 1.5 mW each
+   * - buffer data DB0 to DB7
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 256 rows, DB0 to DB3 first beat, DB4 to DB7 second beat
+     - a quarter of a beat
+     - 1.5 mW each
+   * - buffer check DC0, DC1
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 256 rows, DC0 first beat, DC1 second beat
+     - the beat's eight check bytes
+     - 0.8 mW each
+   * - fault log
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - 128 records in a ring
+     - 57-bit record, 7 check bits
+     - 0.8 mW
+
+The 20 macros cover 25,800 um2 and, at the powers above, draw 27.2 mW in all. One region SRAM word
+carries four entries (232 bits) under one SEC-DED code of 241 bits, so at 32 lanes one cycle reads
+all 32 regions of a context.
+
+Software stages a whole region entry in holding registers and commits it with one read-modify-write
+of its word, so a lookup sees a word either wholly before or wholly after a commit. A commit that
+reads an uncorrectable word writes nothing, answers SLVERR and logs a record. A commit of all four
+entries of a word does not read it, so software can still repair such a word.
+
+Buffer banks and class queues
+-----------------------------
+
+The buffer holds 256 rows of two 576-bit beats (512 data and 64 check bits). The first beat of every
+row lies in bank 0 (DB0 to DB3 and DC0) and the second in bank 1 (DB4 to DB7 and DC1), and each bank
+has its own address and enables. Even cycles are write slots and odd cycles read slots, in both
+banks. The beats of one class fill that class's rows in arrival order across TLP boundaries,
+alternating between the banks. Each beat is therefore written alone into its half row in the next
+write slot and never waits for a partner. Because every class alternates banks, neither bank falls
+more than three beats behind the other, and a queue of four beats per bank covers that.
+
+In each read slot each bank reads one half row, and the two halves may belong to different rows and
+classes. Egress keeps one prefetched beat per class. Posted writes and one-beat completions that
+alternate one a cycle therefore still leave at one beat a cycle.
+
+The rows are split into class queues, and the initial credits follow from their sizes (one data
+credit per beat slot, one header credit per descriptor entry). The descriptor FIFOs are flops, sized
+from the credit round trip at one request a cycle. A descriptor holds the header, start slot, beat
+count, verdict and ordering tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rows
+     - beat slots = data credits
+     - descriptor entries = header credits
+   * - posted
+     - 128 (rows 0 to 127)
+     - 256
+     - 32
+   * - non-posted
+     - 32 (rows 128 to 159)
+     - 64
+     - 32
+   * - completion
+     - 96 (rows 160 to 255)
+     - 192
+     - 16
+
+Ordering
+--------
+
+Ordering follows PCIe, and the rules that the bench checks are in *IMPU interface*, Ordering. Within a
+class, TLPs leave in arrival order. A non-posted request or completion carries the count of posted
+TLPs ahead of it and never leaves before those have left or been dropped. A posted TLP may pass
+non-posted and completion TLPs stalled on tx credits. Among the heads whose credits are present,
+egress picks the oldest.
+
+A table change applies to lookups that start after its B response. Requests checked earlier may still
+be queued, so the ``SYNC`` register reports when every request checked before it was written has
+left or been dropped. Software must wait for it before it gives revoked pages to another device.
+
+Blocked requests and egress syndrome errors can each raise a fault record in the same cycle, and a
+refused commit can add a third. Records enter a four-entry queue ahead of the log SRAM, AXI reads
+take the cycles with no record write, and every record that finds the queue or the log full is
+counted as lost. Egress forwards the stored 576 bits of each beat unchanged, checks the eight
+syndromes, counts and logs errors, and flags a beat with an uncorrectable error as poisoned. The
+bridge corrects single-bit errors, so the code runs end to end.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 times as tall as it is wide, at 62% utilization (cells, taps and
+macros over the core area). With the estimated 14,000 um2 of cells and the 25,800 um2 of macros the
+core is (14,000 + 25,800) / 0.62 = 64,200 um2, which gives a width of sqrt(64,200 / 1.2) = 231 um and
+a height of 277 um. The first synthesis fixes the figures.
+
+::
+
+   north                                                        cfg_ pins
+   +---------+-----------+---------+---------+-----------+---------+------+
+   | RT0/RT1 |  lanes A  | RT2/RT3 | RT4/RT5 |  lanes B  | RT6/RT7 |      |
+   |  (MY)   |  (40 um)  |  (R0)   |  (MY)   |  (40 um)  |  (R0)   |      |
+   +---------+-----------+---------+---------+-----------+---------+      |
+   |                 routing channel, no cells                       AXI  |
+   +---------+-------+-----+---------------+-----+-------+-----+-------+ log |
+   | ingress | DB0/1 | row | DB2/3   DB4/5 | row | DB6/7 | row | DC0/1 |     |
+   | stream  | (MY)  | ch. | (R0)    (MY)  | ch. | (R0)  | ch. | (R0)  | egress
+   | rx_ pins|       |     |               |     |       |     |       | tx_ pins
+   +---------+-------+-----+---------------+-----+-------+-----+-------+-----+
+   south   clocks, resets, scan
+
+The payload crosses from west to east through the buffer row, which stands flush with the south core
+edge. The buffer SRAMs stand in columns of two, mirrored in pairs so that their pin edges (all on the
+left edge, on M4) face a 14 um row channel. Each row channel holds its bank's half-row write and read
+registers. The region tables stand in four columns of two along the north edge, mirrored so that each
+pair of columns faces a 40 um lane channel. The stream table sits in the ingress strip, the AXI slave
+and the fault log in the east strip beside the egress queues. The rx pins spread over the west edge
+below the region tables and the tx pins over the east edge, with their registers within a few
+microns of the pins. The ``cfg_`` pins sit at the east end of the north edge, and their wires may
+cross the region tables on M5 to M7.
+
+The macro rows stack to 168 um (two 84 um buffer SRAMs) plus 93.6 um (two 46.8 um region SRAMs),
+261.6 um in all. Against a core 277 um tall that leaves a gap of about 16 um between the rows. The
+gap is kept free of cells and serves as a routing channel only, because cell rows there would be too
+short for taps. The floorplan check requires at least 5 um of gap, which holds while the cell area
+stays above about 10,900 um2 (a core height of 266.6 um), 22% below the estimate. If the first
+synthesis's outline cannot hold the stack with that margin, another arrangement is found before the
+outline is frozen, and the utilization stays at 62%. The north row is 4 x 33.25 + 2 x 40 = 213 um
+wide and fits the 231 um core with the east strip beside it.
+
+Each lane channel is 40 um by 93.6 um (3,744 um2). It holds four SEC-DED decoders and 16 lanes,
+about 1,470 um2 of cells, which fills 39% of it before taps, clock tree and repair. It takes the 2,048
+data pins of its four SRAMs from both sides. The verdicts of the two channels are gathered between
+them.
+
+Macros are placed only in R0, MY, MX or R180, on the manufacturing grid, either flush with a core edge
+or with channels of at least 14 um so that every row gets taps. The scripts find the macros by master
+name and place them by these rules, not by fixed coordinates.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M2 to M7, and the grid shares those layers. The technology is the kit's with M8, M9,
+V7 and V8 removed, and the GDS must hold no shape on them. The grid has M1 rails with M2 rails over
+them, M5 straps over the cells and across every SRAM (whose supply pins are on M4), and M6 and M7
+straps.
+
+Supply enters at the package bumps on a 40 um grid aligned with the block's origin, the first bump
+at (20 um, 20 um), with VDD and VSS alternating in a checkerboard. Every bump column therefore carries
+both rails. A VDD strap and a VSS strap on M7 run as a pair about 2 um either side of each bump
+column's centre, inside the bump, and each bump feeds its own rail's strap at one point. Each rail
+thus has one M7 strap every 40 um, fed every 80 um along it, and the strap width is sized for that
+span. A core 231 um wide holds six bump columns.
+
+The limit is a static drop of 3% of the supply on each rail at the typical corner (21 mV at 0.70 V).
+The SRAMs are taken at the powers in the memories table (27.2 mW together), and the logic at the
+power from the workload run's activity. The M6 and M7 strap widths are chosen from the first IR-drop
+run, because those layers also carry the 576-bit east-west path and the SRAM pin escapes.
+
+Clock tree and scan
+-------------------
+
+Each clock gets a balanced tree from its pin, with leaf clock gates next to the register banks they
+gate (descriptor entries, row registers, lane entry registers). The SRAM clock pins hang on the
+register tree, not on a tree of their own. Registers on port paths must sit within 5% of the period
+of the tree's mean arrival (48 ps on ``core_clk``), so no useful skew is spent on them.
+
+Scan uses mux-D flops in 32 chains of about equal length. The kit's scan flops have only a QN
+output, so the chains invert. No chain mixes the two clock domains or ends on the first stage of a
+synchronizer. The chains are stitched by location after the first global placement.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - rx inputs, west
+     - 952 - 620 - 30 = 302 ps for the input buffer, the wire and setup into a flop at the pin
+   * - rx credit outputs, west
+     - 952 - 620 - 30 = 302 ps for clock-to-Q, the wire and the output buffer
+   * - tx outputs, east
+     - 952 - 380 - 30 = 542 ps after the clock for clock-to-Q, the wire and the output buffer
+   * - tx credit inputs, east
+     - 952 - 380 - 30 = 542 ps
+   * - AXI4-Lite and ``cfg_irq``, north
+     - 1904 - 950 - 30 = 924 ps each way, also for ``cfg_bready`` and ``cfg_rready`` into the
+       response registers
+   * - SRAM read
+     - 218 ps typical, 240 ps with the 10% derate, which leaves 952 - 30 - 240 = 682 ps for the
+       241-bit correction, the wire into the lane channel and setup
+   * - page-pair fan-out
+     - 56 bits to 32 lanes, with one register stage in each lane channel
+   * - verdict gather
+     - 32 lane results to one verdict in one cycle, between the two lane channels
+   * - latency
+     - 11 cycles planned against 14
+   * - cell count
+     - first synthesis at 32 lanes against 78,000, then ``LANES`` by the rule above
+   * - macro stack
+     - 168 + 93.6 = 261.6 um against a core about 277 um tall, at least 5 um gap
+   * - Vt mix
+     - SLVT at most 28% of instances, LVT unrestricted
+
+Every port is registered at the block edge with no logic between the pin and the flop, except the
+two AXI ready inputs of decision 2. The rx budget leaves about 300 ps to bring 512 bits and the
+credits from the west pins into flops, which is why the rx registers stand within a few microns of
+their pins.
+
+Decisions
+---------
+
+The second design review asked for these rules to be settled. The RTL and the testbench follow
+them.
+
+1. When ``rx_active`` falls, the controller abandons every TLP it has started, and the first transfer
+   after ``rx_active`` rises is a new header. Without this, the rest of a TLP cut by a core reset
+   would be taken as the payload of later TLPs.
+2. ``cfg_bready`` and ``cfg_rready`` feed the B and R response registers directly. A registered ready
+   would let the slave give a second response to a master that holds ready at 1. The path has
+   1904 - 950 - 30 = 924 ps.
+3. After ``tx_active`` rises, the bridge grants credits only for space that is free, and grants the
+   rest one for one as its older TLPs drain. The block keeps no tx credits over a core reset.
+4. ``CTRL.enable`` resets to 0, and while it is 0 every memory request is blocked with ``DISABLED``.
+5. An AtomicOp passes only if one region contains it and has both its read and write enables set. A
+   read-only region and a write-only region that both contain it do not pass it.
+
+Verification
+------------
+
+The specification and a transaction-level reference model come before the RTL. The self-checking
+top-level testbench is written from this specification and *IMPU interface* by someone other than the
+RTL's author, and it checks every TLP, credit, register response and fault record against the model.
+
+Before the RTL of ``impu_delivery``, two Murphi models are run with ``make model``, outside CI. The
+ordering model works at the message level and checks the class queues, the ordering rules and the
+credits, with any message that a state does not expect counted as an error. The bank model follows
+the two banks' write and read slots and the egress prefetch cycle by cycle, with the stalls and
+bypasses of this plan. Both check data, order and deadlock at the smallest size at which requests
+collide. What they find, and what had to be decided to write them, is added here, and every
+counterexample becomes a bench test.
+
+The testbench has twelve runs. The workload run fills both channels with 64-byte posted writes at one
+a cycle and prints ``FIGURE rate_pct`` (requests a cycle as a percentage of ``LANES/32``) and
+``FIGURE payload_bits_per_cycle`` over a steady-state window. Its second phase alternates 64-byte
+posted writes with one-beat completions, one a cycle, and must hold the same payload rate. It also
+gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - workload
+     - rate and payload rate, posted writes alone and alternating with completions
+   * - latency
+     - an uncontended request, ``FIGURE latency_cycles``
+   * - faults
+     - blocked requests of every fault type, back-to-back requests of different contexts,
+       AtomicOps against read-only and write-only regions, traffic straight after a core reset
+   * - ordering
+     - ordering under stalled tx credits in each class, the bridge stalled through a core reset
+   * - tables
+     - table programming during full-rate traffic, lookups during a commit, revocation and ``SYNC``
+   * - ecc
+     - error injection into every SRAM, a double error followed by a partial commit and a repair
+   * - faultlog
+     - colliding records, a full log and lost records
+   * - reset_core
+     - a core reset alone, mid-traffic and at minimum length, with an access in the first cycle after
+   * - reset_cfg
+     - a configuration reset alone, likewise
+   * - reset_both
+     - both resets together and overlapping, from a random state and in each cycle of a transfer
+       between the clocks
+   * - axi
+     - every register, SLVERR cases, ready held at 1
+   * - mixed
+     - reads, multi-beat writes and completions for ordering and latency, not for the rate
+
+Mixed traffic does not serve the rate: a correct design gives less than one request a cycle on it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - from
+   * - request rate at the built ``LANES``
+     - ``LANES/32`` a cycle (100%)
+     - to be measured
+     - workload run
+   * - payload rate
+     - 512 bits a cycle at 32 lanes
+     - to be measured
+     - workload run
+   * - latency at 32 lanes
+     - at most 14 cycles
+     - to be measured
+     - latency run
+   * - cell count and ``LANES``
+     - nearest 78,000
+     - to be measured
+     - first synthesis
+   * - macro gap
+     - at least 5 um
+     - to be measured
+     - floorplan run and check
+   * - static IR drop, each rail (estimate)
+     - at most 3%
+     - to be measured
+     - IR-drop run
+   * - SLVT share
+     - at most 28%
+     - to be measured
+     - routed design
+   * - setup and hold, both modes, slow and fast corners
+     - no violation
+     - to be measured
+     - sign-off
+
+Figures that rest on the SRAM models are estimates, because their Liberty is typical only and is
+derated by 10%.
