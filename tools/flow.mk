@@ -1,0 +1,83 @@
+# Tool commands of the flow: gatesyn for synthesis, laypnr for the layout
+# stages and eqcheck for equivalence. Included by the top-level Makefile,
+# which sets the paths and the input hashes used here.
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -no_init -exit -threads $(NUM_THREADS)
+EQUIVALENCE := eqcheck
+
+# synthesis
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(HASH_DIR)/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|OUT-012\|SDC-002" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/summary.txt
+
+# layout stages, each from the checkpoint before it
+$(BUILD_DIR)/2_floorplan.odb: $(HASH_DIR)/floorplan
+	$(LAYOUT) -log $(LOG_DIR)/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD_DIR)/3_pdn.odb: $(HASH_DIR)/pdn
+	$(LAYOUT) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
+
+$(BUILD_DIR)/4_place.odb: $(HASH_DIR)/place
+	$(LAYOUT) -log $(LOG_DIR)/4_place.log flow/place.tcl
+
+$(BUILD_DIR)/5_cts.odb: $(HASH_DIR)/cts
+	$(LAYOUT) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
+
+$(BUILD_DIR)/6_route.odb: $(HASH_DIR)/route
+	$(LAYOUT) -log $(LOG_DIR)/6_route.log flow/route.tcl
+
+$(BUILD_DIR)/final/$(DESIGN_TOP).def: $(HASH_DIR)/final
+	$(LAYOUT) -log $(LOG_DIR)/7_final.log flow/final.tcl
+
+# Converts a checkpoint to DEF for the open tools, which can't read its
+# database (make BUILD_DIR/NAME.def from NAME.odb).
+$(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
+	echo 'read_db $<; write_def $@' > $(BUILD_DIR)/.write_def.tcl
+	$(LAYOUT) $(BUILD_DIR)/.write_def.tcl
+
+# equivalence of the last routed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with its inputs one level below. Scan is held
+# off, and the chain outputs are left out of both sides.
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence
+EQUIV_NETLIST ?= $(BUILD_DIR)/6_route.v
+EQUIV_BUDGET_S ?= 1800
+EQUIV_LIBS = $(shell cat $(PLATFORM_DIR)/liberty_slow.txt)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	perl -0pe 's/(module $(DESIGN_TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/; s/^(\s*)output(\s+\[\d+:0\]\s+scan_out\s*;)/$$1wire$$2/m' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 eqcheck.log; exit 1; }
+	tail -5 $(EQUIV_DIR)/eqcheck.log
+
+.PHONY: equivalence
