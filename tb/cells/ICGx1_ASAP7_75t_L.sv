@@ -1,6 +1,6 @@
 // Simulation model of the kit's integrated clock gate, for the project's own
 // simulator runs: the enable is latched while the clock is low.
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,

@@ -1,0 +1,126 @@
+# Tsessebe-IMPU build: platform, synthesis, layout stages, checks and sign-off
+
+DESIGN_TOP := impu
+NUM_THREADS ?= 8
+
+BUILD_ROOT := $(CURDIR)/build
+BUILD_DIR := $(BUILD_ROOT)/$(DESIGN_TOP)
+PLATFORM_DIR := $(BUILD_ROOT)/platform
+SYNTH_DIR := $(BUILD_DIR)/synth
+LOG_DIR := $(BUILD_DIR)/logs
+HASH_DIR := $(BUILD_DIR)/inputs
+SDC_FUNC := $(CURDIR)/constraints/impu_func.sdc
+SDC_SHIFT := $(CURDIR)/constraints/impu_shift.sdc
+SIGNOFF_CONFIG := signoff/impu.toml
+
+RTL_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+PLATFORM_FILES := $(PLATFORM_DIR)/lef.txt $(PLATFORM_DIR)/liberty_slow.txt $(PLATFORM_DIR)/liberty_typical.txt \
+  $(PLATFORM_DIR)/liberty_fast.txt $(PLATFORM_DIR)/gds.txt $(PLATFORM_DIR)/asap7_tech_7m.lef
+STAGE_COMMON := flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_FILES)
+
+export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
+export TMPDIR ?= /tmp
+
+.PHONY: all platform synth floorplan pdn place cts route final model bench check signoff ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+# Stages are redone when the content of their inputs changes, not their
+# dates, because build/ outlives the checkout. Each stage's hash file is
+# rewritten only when the hash differs, and the stage depends on that file.
+define hash_inputs
+	@mkdir -p $(HASH_DIR) $(LOG_DIR)
+	@sha256sum $(sort $(filter-out FORCE,$^)) | sed 's| $(CURDIR)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# technology and libraries
+platform: $(PLATFORM_DIR)/lef.txt
+
+$(PLATFORM_DIR)/lef.txt: $(HASH_DIR)/platform
+	tclsh scripts/setup_platform.tcl $(PLATFORM_DIR)
+
+$(filter-out $(PLATFORM_DIR)/lef.txt,$(PLATFORM_FILES)): $(PLATFORM_DIR)/lef.txt
+
+$(HASH_DIR)/platform: scripts/setup_platform.tcl design.json $(KIT_TECH_LEF) FORCE
+	$(hash_inputs)
+
+# synthesis
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(HASH_DIR)/synth: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(PLATFORM_FILES) FORCE
+	$(hash_inputs)
+
+# layout stages
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(BUILD_DIR)/final/$(DESIGN_TOP).gds
+
+$(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+$(HASH_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+$(HASH_DIR)/place: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+$(HASH_DIR)/cts: $(BUILD_DIR)/4_place.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+$(HASH_DIR)/route: $(BUILD_DIR)/5_cts.odb flow/route.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+$(HASH_DIR)/final: $(BUILD_DIR)/6_route.odb flow/final.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+# tool commands and rules
+include tools/flow.mk
+
+# GDS merge of the final DEF with the cell layouts
+# The kit ships no layout for its fakeram macros, which stay empty cells.
+$(BUILD_DIR)/final/$(DESIGN_TOP).gds: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(PLATFORM_DIR)/gds.txt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=$(DESIGN_TOP) -rd in_def=$< -rd in_files="$$(tr '\n' ' ' < $(PLATFORM_DIR)/gds.txt)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/7_gds.log 2>&1 || { tail -20 $(LOG_DIR)/7_gds.log; exit 1; }
+
+# testbench and protocol models
+-include tools/sim.mk
+-include model/model.mk
+
+# the project's own checks
+CHECK_SCRIPTS := $(wildcard tests/check_*.py tests/check_*.tcl)
+
+check: $(BUILD_DIR)/4_place.def
+	@test -n "$(CHECK_SCRIPTS)" || { echo "check: no scripts in tests/"; exit 1; }
+	@for script in $(CHECK_SCRIPTS); do \
+	  case $$script in \
+	    *.py) python3 $$script $(BUILD_DIR)/4_place.def ;; \
+	    *.tcl) DEF=$(BUILD_DIR)/4_place.def openroad -no_init -exit $$script ;; \
+	  esac || exit 1; \
+	done
+
+# Sign-off rebuilds every stage to the final layout, then runs every check.
+signoff: final check
+	signoff run $(SIGNOFF_CONFIG)
+
+# landing checks: early sign-off on the placed layout, the project's checks,
+# the flow through routing and equivalence of the routed netlist
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
+	$(MAKE) check
+	$(MAKE) route
+	$(MAKE) equivalence
+
+clean:
+	rm -rf $(BUILD_DIR) $(PLATFORM_DIR)
+
+FORCE:
