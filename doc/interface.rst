@@ -508,8 +508,10 @@ Records enter a queue of four entries ahead of the 128-record log. Up to three r
 one cycle (a lookup fault, an egress error, a refused commit), and all of them are kept while there
 is room. A record that finds the queue or the log full is lost and counted in ``FAULT_LOST``. Reads of
 ``FAULT_HEAD_*`` go to the log in cycles without a record write, so a read during a burst of records
-waits, but is answered. A record stored with a single error reads corrected and counts in
-``ECC_CORRECTED``; one with an uncorrectable error reads with its fields as stored and counts in
+waits, but is answered. The head changes only when ``FAULT_HEAD_HI`` is read with valid 1, so software
+reads ``FAULT_HEAD_LO`` once ``FAULT_COUNT`` is not 0 and then ``FAULT_HEAD_HI``. A record stored with
+a single error reads corrected, and one with an uncorrectable error reads with its fields as stored.
+Each read of either register counts such an error once in ``ECC_CORRECTED`` or
 ``ECC_UNCORRECTED``. ``IRQ_STATUS`` bit 0 is set for each record written, bit 1 for each record lost.
 
 Error injection
