@@ -4,6 +4,7 @@
 
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -no_init -exit -threads $(NUM_THREADS)
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 EQUIVALENCE := eqcheck
 
 # synthesis
@@ -29,6 +30,9 @@ $(BUILD_DIR)/5_cts.odb: $(HASH_DIR)/cts
 
 $(BUILD_DIR)/6_route.odb: $(HASH_DIR)/route
 	$(LAYOUT) -log $(LOG_DIR)/6_route.log flow/route.tcl
+
+$(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
+	$(LAYOUT) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
 
 $(BUILD_DIR)/final/$(DESIGN_TOP).def: $(HASH_DIR)/final
 	$(LAYOUT) -log $(LOG_DIR)/7_final.log flow/final.tcl
