@@ -17,12 +17,12 @@ RTL_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".j
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 PLATFORM_FILES := $(PLATFORM_DIR)/lef.txt $(PLATFORM_DIR)/liberty_slow.txt $(PLATFORM_DIR)/liberty_typical.txt \
   $(PLATFORM_DIR)/liberty_fast.txt $(PLATFORM_DIR)/gds.txt $(PLATFORM_DIR)/asap7_tech_7m.lef
-STAGE_COMMON := flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_FILES)
+STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_FILES)
 
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
 
-.PHONY: all platform synth floorplan pdn place cts route final model bench check signoff ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts route eco final model bench check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -59,6 +59,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(BUILD_DIR)/final/$(DESIGN_TOP).gds
 
 $(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
@@ -76,7 +77,10 @@ $(HASH_DIR)/cts: $(BUILD_DIR)/4_place.odb flow/cts.tcl $(STAGE_COMMON) FORCE
 $(HASH_DIR)/route: $(BUILD_DIR)/5_cts.odb flow/route.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/final: $(BUILD_DIR)/6_route.odb flow/final.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/eco: $(BUILD_DIR)/6_route.odb flow/eco.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+
+$(HASH_DIR)/final: $(BUILD_DIR)/6_eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
 # tool commands and rules
@@ -89,6 +93,7 @@ $(BUILD_DIR)/final/$(DESIGN_TOP).gds: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(PLA
 	  -rd design_name=$(DESIGN_TOP) -rd in_def=$< -rd in_files="$$(tr '\n' ' ' < $(PLATFORM_DIR)/gds.txt)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/asap7.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/7_gds.log 2>&1 || { tail -20 $(LOG_DIR)/7_gds.log; exit 1; }
+	python3 tests/check_gds_layers.py $@
 
 # testbench and protocol models
 -include tools/sim.mk

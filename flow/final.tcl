@@ -1,0 +1,100 @@
+# Final: fill, supplies, hand-off files and the last timing report
+
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $env(BUILD_DIR)
+set platform_dir $env(PLATFORM_DIR)
+set report_dir [file join $build_dir reports]
+set final_dir [file join $build_dir final]
+file mkdir $report_dir $final_dir
+
+proc read_list {path} {
+  set channel [open $path r]
+  set items [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $items
+}
+
+# design at the slow, typical and fast corners
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+  foreach liberty [read_list [file join $platform_dir liberty_$corner.txt]] {
+    read_liberty -corner $corner $liberty
+  }
+}
+read_db [file join $build_dir 6_eco.odb]
+source [file join $flow_dir settings.tcl]
+if {[info exists env(LAYOUT_HOOKS)]} {
+  source $env(LAYOUT_HOOKS)
+}
+set ::clock_tree_built 1
+read_sdc $env(SDC_FUNC)
+
+# fill and supplies
+# Rows take the fill of the threshold flavour of their cells, so each
+# fill cell is given in every flavour that the layout uses.
+set fill_masters {}
+foreach name $fill_cells {
+  foreach flavour {L SL R} {
+    lappend fill_masters [regsub {_[A-Z]+$} $name _$flavour]
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+check_antennas -report_file [file join $report_dir 7_final_antenna.rpt]
+
+# Decap cells carry M1 shapes, so the filled layout is checked against
+# the routed wires once more.
+set drc_report [file join $report_dir 7_final_drc.rpt]
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report r]
+puts "router violations after fill: [regexp -all -line {^violation type:} [read $channel]]"
+close $channel
+
+write_db [file join $final_dir impu.odb]
+write_def [file join $final_dir impu.def]
+write_verilog [file join $final_dir impu.v]
+
+# timing on the extracted routes
+# Setup is read at the slow corner, hold at the fast one and clock skew
+# at the typical one, in functional mode.
+# Extraction refuses a layout with shorts, and the report then falls back
+# on the global routes, with no SPEF written.
+if {[catch {extract_parasitics} message]} {
+  puts "timing on global routes, no SPEF: $message"
+  estimate_parasitics -global_routing
+} else {
+  write_spef [file join $final_dir impu.spef]
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner [file join $final_dir impu.spef]
+  }
+}
+
+set report [file join $report_dir 7_final_timing.rpt]
+report_checks -corner slow -path_delay max -format end -group_path_count 5 > $report
+report_checks -corner fast -path_delay min -format end -group_path_count 5 >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_tns -min >> $report
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_clock_skew -corner typical >> $report
+report_clock_latency -corner typical >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# clock slew at the registers
+# The worst over all corners is the slow one, which bounds the typical
+# figure that the limit is set on.
+set worst_slew 0.0
+set worst_pin {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set channel [open $report a]
+puts $channel [format "worst register clock pin slew, all corners: %.1f ps at %s" $worst_slew $worst_pin]
+close $channel
