@@ -110,6 +110,14 @@ check: $(BUILD_DIR)/4_place.def
 	    *.tcl) DEF=$(BUILD_DIR)/4_place.def openroad -no_init -exit $$script ;; \
 	  esac || exit 1; \
 	done
+	@rm -rf $(BUILD_DIR)/misplaced_pin
+	@python3 tests/cases/misplaced_pin.py $(BUILD_DIR) $(BUILD_DIR)/misplaced_pin
+	@if DEF=$(BUILD_DIR)/misplaced_pin/4_place.def openroad -no_init -exit tests/check_floorplan.tcl \
+	    > $(BUILD_DIR)/misplaced_pin/check.log 2>&1; then \
+	  echo "check: the floorplan check passed a layout with an ingress pin on the east edge"; exit 1; \
+	fi
+	@grep "^FAIL  pins on their planned edges" $(BUILD_DIR)/misplaced_pin/check.log \
+	  || { echo "check: the floorplan check failed the moved pin for another reason"; tail -5 $(BUILD_DIR)/misplaced_pin/check.log; exit 1; }
 
 # Sign-off rebuilds every stage to the final layout, then runs every check.
 signoff: final check

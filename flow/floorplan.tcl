@@ -93,9 +93,55 @@ set row_channel 14.0
 set halo 1.0
 set least_gap 5.0
 
-set north_row_height [expr {2 * $region_height}]
+# Stacked macros keep apart by the two halos, so the pins at their facing
+# corners get no M4 spacing fault and the slot between them gets no taps.
+set stack_gap [expr {2 * $halo}]
+
+# The buffer banks stack further apart. Only M6 crosses a bank column
+# from west to east, and the write and read data of the banks cross every
+# column there, so the blocked slot between the banks gives them M2 and
+# M4 tracks at the height of the densest pins.
+set bank_stack_gap 6.0
+
 set south_row_width [expr {$stream_width + 5 * $bank_width + 3 * $row_channel}]
-set south_row_height [expr {2 * $bank_height}]
+
+# SRAM pins on the M4 tracks
+# Every SRAM has its signal pins on M4 at the pitch of the M4 tracks, one
+# pin on each track for the region tables. A macro is moved up or down to
+# the nearest y that lays them on the core's tracks, or the router finds
+# no access to them. Only R0 and MY are used, so y is not mirrored.
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+
+proc on_track {inst y rounding} {
+  global m4_track_offset m4_track_pitch dbu
+  set offset [expr {round($m4_track_offset * $dbu)}]
+  set pitch [expr {round($m4_track_pitch * $dbu)}]
+  set residues {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          error "floorplan: pin [$mterm getName] of [[$inst getMaster] getName] is not on M4"
+        }
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set residue [expr {($centre - $offset) % $pitch}]
+        if {$residue ni $residues} {
+          lappend residues $residue
+        }
+      }
+    }
+  }
+  if {[llength $residues] != 1} {
+    error "floorplan: pins of [[$inst getMaster] getName] lie on [llength $residues] different M4 grids"
+  }
+  set steps [expr {double(round($y * $dbu) + [lindex $residues 0]) / $pitch}]
+  set steps [expr {$rounding eq "up" ? ceil($steps) : floor($steps)}]
+  return [expr {double(round($steps) * $pitch - [lindex $residues 0]) / $dbu}]
+}
 
 # outline
 # Taps depend on the rows, so the outline is sized twice: first without
@@ -144,12 +190,6 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set core_width [snap [expr {sqrt($core_area / $core_aspect_ratio)}] [expr {20 * $site_width}]]
   set core_height [snap [expr {$core_width * $core_aspect_ratio}] $row_height]
 
-  set gap [expr {$core_height - $north_row_height - $south_row_height}]
-  if {$gap < $least_gap} {
-    error [format "floorplan: macro rows of %.1f and %.1f um leave %.1f um in a core %.1f um tall, less than the %.1f um needed; the outline cannot hold the stack" \
-      $north_row_height $south_row_height $gap $core_height $least_gap]
-  }
-
   # An east strip too narrow for tapped rows goes to the lane channels
   # instead, and the region tables then span the core.
   set lane_width $lane_channel
@@ -178,49 +218,66 @@ for {set pass 0} {$pass < 2} {incr pass} {
   # region tables, north edge
   # Columns of two face each other across a lane channel: the pins are on
   # the west edge of each macro, so the west column of a pair is mirrored.
-  set north_bottom [expr {$core_height - $north_row_height}]
+  set north_top [on_track [lindex $region_tables 0] [expr {$core_height - $region_height}] down]
+  set north_bottom [on_track [lindex $region_tables 0] [expr {$north_top - $stack_gap - $region_height}] down]
   set column_x [list 0.0 \
     [expr {$region_width + $lane_width}] \
     [expr {2 * $region_width + $lane_width}] \
     [expr {3 * $region_width + 2 * $lane_width}]]
   set column_orientation {MY R0 MY R0}
+  set stack_gaps {}
   foreach inst $region_tables index {0 1 2 3 4 5 6 7} {
     set column [expr {$index / 2}]
-    set y [expr {$index % 2 == 0 ? $core_height - $region_height : $north_bottom}]
-    place_at $inst [lindex $column_x $column] $y [lindex $column_orientation $column]
+    set x [lindex $column_x $column]
+    set y [expr {$index % 2 == 0 ? $north_top : $north_bottom}]
+    place_at $inst $x $y [lindex $column_orientation $column]
+    if {$index % 2 == 1} {
+      lappend stack_gaps [list $x [expr {$north_bottom + $region_height}] [expr {$x + $region_width}] $north_top]
+    }
   }
 
   # buffer banks and stream table, south edge
   # Data banks pair up across 14 um row channels with their pins facing
   # in; the check banks close the row and face the last channel. The stream
   # table backs onto the first bank column with its pins towards ingress.
-  place_at $stream_table $south_row_start 0.0 R0
+  place_at $stream_table $south_row_start [on_track $stream_table 0.0 up] R0
   set x [expr {$south_row_start + $stream_width}]
+  set south_top 0.0
   set bank_columns [list [lrange $data_banks 0 1] MY $row_channel \
     [lrange $data_banks 2 3] R0 0.0 \
     [lrange $data_banks 4 5] MY $row_channel \
     [lrange $data_banks 6 7] R0 $row_channel \
     $check_banks R0 0.0]
   foreach {pair orientation channel} $bank_columns {
-    set y 0.0
-    foreach inst $pair {
-      place_at $inst $x $y $orientation
-      set y [expr {$y + [height_of $inst]}]
-    }
+    lassign $pair lower upper
+    set lower_y [on_track $lower 0.0 up]
+    set lower_top [expr {$lower_y + [height_of $lower]}]
+    set upper_y [on_track $upper [expr {$lower_top + $bank_stack_gap}] up]
+    place_at $lower $x $lower_y $orientation
+    place_at $upper $x $upper_y $orientation
+    lappend stack_gaps [list $x $lower_top [expr {$x + [width_of $lower]}] $upper_y]
+    set south_top [expr {max($south_top, $upper_y + [height_of $upper])}]
     set x [expr {$x + $bank_width + $channel}]
+  }
+  set gap [expr {$north_bottom - $south_top}]
+  if {$gap < $least_gap} {
+    error [format "floorplan: the stacked macro rows leave %.1f um in a core %.1f um tall, less than the %.1f um needed; the outline cannot hold the stack" \
+      $gap $core_height $least_gap]
   }
 
   # fault log, east edge, level with the top of the buffer
   set log_x [expr {$core_width - $log_width}]
-  set log_y [expr {$south_row_height - $log_height}]
+  set log_y [on_track $fault_log [expr {$south_top - $log_height}] down]
   place_at $fault_log $log_x $log_y R0
 
   # routing gap between the macro rows
   # It reaches the east edge when the fault log lies under the region
   # tables, so that no short rows are left above the log.
   set gap_right [expr {$log_x < $north_row_width ? $core_width : $south_row_end}]
-  set gap_box [list $south_row_start $south_row_height $gap_right $north_bottom]
-  cut_gap_rows $block [lmap value $gap_box {expr {round($value * $dbu)}}]
+  set gap_box [list $south_row_start $south_top $gap_right $north_bottom]
+  foreach box [concat [list $gap_box] $stack_gaps] {
+    cut_gap_rows $block [lmap value $box {expr {round($value * $dbu)}}]
+  }
 
   tapcell -distance $tap_distance -tapcell_master [$tap_master getName] -endcap_master [$tap_master getName] -halo_width_x $halo -halo_width_y $halo
 
@@ -238,7 +295,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-create_blockage -region $gap_box
+foreach box [concat [list $gap_box] $stack_gaps] {
+  create_blockage -region $box
+}
 
 puts [format "floorplan: core %.3f x %.3f um, cells %.0f um2, scan %.0f um2, taps %.0f um2, macros %.0f um2, utilization %.2f%%, gap %.1f um" \
   $core_width $core_height $cell_area $scan_area $tap_area $macro_area \
@@ -250,7 +309,7 @@ foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
   make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
 }
 make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $m4_track_offset -y_pitch $m4_track_pitch
 make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
@@ -274,9 +333,10 @@ set pin_margin 2.0
 set rx_top [expr {$north_bottom - $pin_margin}]
 set tx_top [expr {$log_y - $pin_margin}]
 set cfg_left [expr {[lindex $column_x 2] + $region_width}]
+set cfg_right [lindex $column_x 3]
 set_io_pin_constraint -pin_names [dict get $edge_ports rx_] -region left:$pin_margin-$rx_top
 set_io_pin_constraint -pin_names [dict get $edge_ports tx_] -region right:$pin_margin-$tx_top
-set_io_pin_constraint -pin_names [dict get $edge_ports cfg_] -region top:$cfg_left-[expr {$core_width - $pin_margin}]
+set_io_pin_constraint -pin_names [dict get $edge_ports cfg_] -region top:$cfg_left-$cfg_right
 
 # The south pins stay off the buffer banks so that their wires reach the
 # cells without crossing a macro.
@@ -288,7 +348,11 @@ foreach inst [concat $data_banks $check_banks $stream_table] {
     lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
   }
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $pin_margin {*}$excluded
+# The grid has no M3 or M4 straps, and the macros block both layers, so
+# pins on them are clear of the straps as long as they stay off the
+# macros: the north pins keep to the lane channel east of the third
+# region column, and the south pins to the gaps between the banks.
+place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance $pin_margin {*}$excluded
 
 # scan flops
 # Every plain flop becomes its mux-D twin now; the chains are stitched by

@@ -42,6 +42,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # so the cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# buffer banks
+# The east-west data crosses the bank columns on M6 alone, so the banks
+# get their own grid with M6 straps at three times the core pitch. They
+# draw 1.5 mW each over 1,400 um2, about 1 uW/um2.
+define_pdn_grid -name buffer -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid buffer -layer M6 -width 0.288 -spacing 0.096 -pitch 16.2 -offset 0.513
+add_pdn_connect -grid buffer -layers {M4 M5}
+add_pdn_connect -grid buffer -layers {M5 M6}
+add_pdn_connect -grid buffer -layers {M6 M7} -cut_pitch {0.34 0.08}
+
 # SRAMs
 # Their supply pins are horizontal M4 bars; the core's M5 straps cross them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default

@@ -15,6 +15,9 @@ foreach liberty $libraries {
 }
 read_db [file join $build_dir 3_pdn.odb]
 source [file join $flow_dir settings.tcl]
+if {[info exists env(LAYOUT_HOOKS)]} {
+  source $env(LAYOUT_HOOKS)
+}
 read_sdc $env(SDC_FUNC)
 set block [ord::get_db_block]
 

@@ -14,6 +14,8 @@ set aspect_tolerance 0.01
 set lane_channel 40.0
 set row_channel 14.0
 set least_gap 5.0
+set stack_gap_least 2.0
+set stack_gap_most 6.1
 set halo 1.0
 set chain_count 32
 set chain_tolerance 0.10
@@ -152,30 +154,114 @@ proc blocked {x0 y0 x1 y1} {
   return 0
 }
 
+# Part of a macro's south or north side that faces macros at the given
+# distance; the rest of that side faces rows.
+proc facing_span {inst side reach} {
+  global macros
+  set box [$inst getBBox]
+  set left {}
+  set right {}
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {($side eq "south" && [$box yMin] - [$other_box yMax] == $reach) || ($side eq "north" && [$other_box yMin] - [$box yMax] == $reach)} {
+      set other_left [expr {max([$box xMin], [$other_box xMin])}]
+      set other_right [expr {min([$box xMax], [$other_box xMax])}]
+      set left [expr {$left eq {} ? $other_left : min($left, $other_left)}]
+      set right [expr {$right eq {} ? $other_right : max($right, $other_right)}]
+    }
+  }
+  if {$left eq {}} {
+    return [list [$box xMin] [$box xMax]]
+  }
+  return [list $left $right]
+}
+
+# the macro of the same kind and column stacked on this side, if any
+proc stacked_with {inst side} {
+  global macros
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other getMaster] ne [$inst getMaster] || [$other_box xMin] != [$box xMin]} {
+      continue
+    }
+    if {($side eq "north" && [$other_box yMin] >= [$box yMax]) || ($side eq "south" && [$other_box yMax] <= [$box yMin])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each side is flush with the core edge or another macro, or leaves a
-# channel wide enough for tapped rows. The one exception is the routing gap
-# between the macro rows, which holds no rows and must be blocked.
+# channel wide enough for tapped rows. The exceptions hold no rows and must
+# be blocked: the routing gap between the macro rows, and the slot between
+# two stacked macros of one column. A sliver under one row height, left
+# where a macro is moved onto the M4 tracks, counts as flush.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set narrow {}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   foreach side {west east south north} {
     set space [clearance $inst $side]
-    if {$space < 0.001 || $space >= $row_channel} {
+    if {$space < $row_height || $space >= $row_channel} {
       continue
     }
+    if {$side in {south north} && [stacked_with $inst $side]} {
+      set least $stack_gap_least
+      set most $stack_gap_most
+    } else {
+      set least $least_gap
+      set most $row_channel
+    }
     set reach [expr {round($space * $dbu)}]
+    lassign [facing_span $inst $side $reach] span_left span_right
     switch $side {
-      south {set covered [blocked [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]]}
-      north {set covered [blocked [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]]}
+      south {set covered [blocked $span_left [expr {[$box yMin] - $reach}] $span_right [$box yMin]]}
+      north {set covered [blocked $span_left [$box yMax] $span_right [expr {[$box yMax] + $reach}]]}
       default {set covered 0}
     }
-    if {!$covered || $space < $least_gap} {
+    if {!$covered || $space < $least || $space > $most} {
       lappend narrow [format "%s %s %.2f um" $name $side $space]
     }
   }
 }
-result [expr {[llength $narrow] == 0}] "macros flush or with channels of $row_channel um, the blocked gap aside [lrange $narrow 0 3]"
+result [expr {[llength $narrow] == 0}] "macros flush or with channels of $row_channel um, the blocked gaps aside [lrange $narrow 0 3]"
+
+# SRAM pins on the tracks of their layer
+set off_track {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # Each pin is a single bar, so its box is the bar.
+    set shapes [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+    set layer [[lindex $shapes 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName] ([$layer getName], no tracks)"
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set tracks [$grid getGridY]
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set tracks [$grid getGridX]
+    }
+    set first [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $first}]
+    if {($centre - $first) % $pitch != 0} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {[llength $off_track] == 0}] "SRAM signal pins on the tracks of their layer: [llength $off_track] off [lrange $off_track 0 3]"
 
 # macro rows
 proc macros_of {master_name} {
@@ -188,8 +274,9 @@ set banks [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64]]
 set stream_table [macros_of fakeram7_256x32]
 set fault_log [macros_of fakeram7_128x64]
 
-set north_band [expr {[$core yMax] - 2 * [[[lindex $region_tables 0] getMaster] getHeight]}]
-set south_band [expr {[$core yMin] + 2 * [[[lindex [macros_of fakeram_256x128] 0] getMaster] getHeight]}]
+set stack_reach [expr {round($stack_gap_most * $dbu)}]
+set north_band [expr {[$core yMax] - 2 * [[[lindex $region_tables 0] getMaster] getHeight] - $stack_reach}]
+set south_band [expr {[$core yMin] + 2 * [[[lindex [macros_of fakeram_256x128] 0] getMaster] getHeight] + $stack_reach}]
 set bank_west [$core xMax]
 foreach inst $banks {
   set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
@@ -228,9 +315,17 @@ result [expr {[llength $misplaced_macros] == 0}] \
   "region tables north with pins on $lane_channel um lane channels, banks south with pins on $row_channel um row channels, stream table in the ingress strip, fault log east [lrange $misplaced_macros 0 3]"
 
 # keep-outs
+set lowest_region [$core yMax]
+foreach inst $region_tables {
+  set lowest_region [expr {min($lowest_region, [[$inst getBBox] yMin])}]
+}
+set south_top [$core yMin]
+foreach inst $banks {
+  set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+}
 set gap_blocked 0
 foreach box $blockages {
-  if {[$box yMin] >= $south_band - 1 && [$box yMax] <= $north_band + 1 && [$box xMax] > [$box xMin]} {
+  if {[$box yMin] >= $south_top && [$box yMax] <= $lowest_region && [$box xMax] > [$box xMin]} {
     set gap_blocked 1
   }
 }
@@ -261,10 +356,6 @@ result [expr {$in_blockage == 0}] "$in_blockage cells in placement blockages"
 result [expr {$in_halo == 0}] "$in_halo cells within the $halo um macro halo"
 
 # pins
-set lowest_region [$core yMax]
-foreach inst $region_tables {
-  set lowest_region [expr {min($lowest_region, [[$inst getBBox] yMin])}]
-}
 set misplaced {}
 set pin_count 0
 foreach bterm [$block getBTerms] {
@@ -298,7 +389,7 @@ foreach bterm [$block getBTerms] {
       } else {
         set side inside
       }
-      set layers [expr {$side in {left right} ? {M4 M6} : {M5 M7}}]
+      set layers [expr {$side in {left right} ? {M4} : {M3 M5}}]
       set ok [expr {$side eq $expected && $layer in $layers}]
       if {$ok && $expected eq "left"} {
         set ok [expr {[$shape yMax] <= $lowest_region}]
