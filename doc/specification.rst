@@ -278,12 +278,22 @@ row lies in bank 0 (DB0 to DB3 and DC0) and the second in bank 1 (DB4 to DB7 and
 has its own address and enables. Even cycles are write slots and odd cycles read slots, in both
 banks. The beats of one class fill that class's rows in arrival order across TLP boundaries,
 alternating between the banks. Each beat is therefore written alone into its half row in the next
-write slot and never waits for a partner. Because every class alternates banks, neither bank falls
-more than three beats behind the other, and a queue of four beats per bank covers that.
+write slot and never waits for a partner. Because every class alternates banks, the bank model never
+saw a bank queue hold more than two beats at one beat a cycle in, so each bank has a two-beat queue
+(the first plan had four).
 
 In each read slot each bank reads one half row, and the two halves may belong to different rows and
-classes. Egress keeps one prefetched beat per class. Posted writes and one-beat completions that
-alternate one a cycle therefore still leave at one beat a cycle.
+classes. The bank model showed that one prefetched beat per class loses the rate: with posted writes
+and completions alternating in phase, both classes want the same bank in every read slot, and a lone
+completion inside a posted stream can wait without bound. Egress therefore keeps one prefetch
+register per class and bank, and can take a beat straight from the bank output in the cycle after
+its read slot. Posted writes and one-beat completions that alternate one a cycle then leave at one
+beat a cycle, and a lone completion leaves at most 5 cycles after its beat enters its bank queue.
+
+A blocked TLP frees its beat slots only once all its beats are written, because a late beat would
+otherwise land in a slot already given to the next TLP. The arrival number that orders non-posted
+requests and completions behind posted writes needs a range of more than twice the TLPs that the
+block holds, so 8 bits serve the 80 descriptors.
 
 The rows are split into class queues, and the initial credits follow from their sizes (one data
 credit per beat slot, one header credit per descriptor entry). The descriptor FIFOs are flops, sized
@@ -483,8 +493,10 @@ ordering model works at the message level and checks the class queues, the order
 credits, with any message that a state does not expect counted as an error. The bank model follows
 the two banks' write and read slots and the egress prefetch cycle by cycle, with the stalls and
 bypasses of this plan. Both check data, order and deadlock at the smallest size at which requests
-collide. What they find, and what had to be decided to write them, is added here, and every
-counterexample becomes a bench test.
+collide. Their findings are in `Buffer banks and class queues`_, and each counterexample that they
+gave is a case of the bench. The ordering model returns credits as one message when space is freed,
+allows one core reset a run, carries no data for non-posted requests and leaves out SEC-DED, error
+injection and fault records; the bank model leaves out lookup, credits and the data itself.
 
 The testbench has twelve runs. The workload run fills both channels with 64-byte posted writes at one
 a cycle and prints ``FIGURE rate_pct`` (requests a cycle as a percentage of ``LANES/32``) and
