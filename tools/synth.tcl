@@ -48,7 +48,12 @@ set_design_rules -same_polarity
 # exceed the default bound that guards against memories built as flops.
 set_memory_limit 65536
 
-read_rtl -top $top {*}$env(RTL_FILES)
+# The lane count is the RTL default unless a trial asks for another.
+set parameters {}
+if {[info exists env(LANES)] && $env(LANES) ne {}} {
+  lappend parameters -parameter LANES=$env(LANES)
+}
+read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
 
 # The ICG cells are kept even where an enable is tied on.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
