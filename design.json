@@ -15,6 +15,8 @@
     "rtl/impu_stream_lookup.sv",
     "rtl/impu_region_lane.sv",
     "rtl/impu_region_check.sv",
+    "rtl/impu_delivery_bank_queue.sv",
+    "rtl/impu_delivery_queue.sv",
     "rtl/impu_delivery.sv",
     "rtl/impu_fault_log.sv",
     "rtl/impu_config.sv",
@@ -22,24 +24,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "cfg_clk", "period_ns": 1.904, "target_ns": 1.904}
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.904,
+      "target_ns": 1.904
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "impu_tb",
-    "files": ["tb/impu_tb.sv"],
+    "files": [
+      "tb/impu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/impu_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram7_64x256", "fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/impu_func.sdc"]},
-  "goal": {"figure": "bench_payload_bits_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/impu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_bits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

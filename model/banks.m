@@ -30,7 +30,6 @@ var
   read_bank: array [class_t] of bank_t;
   prefetch: array [class_t] of array [bank_t] of register_t;
   send_bank: array [class_t] of bank_t;
-  turn: array [bank_t] of class_t;
   tlp: array [entry_t] of tlp_t;
   tlp_count: 0..TLPS;
   input_left: 0..1;
@@ -149,7 +148,6 @@ begin
   for b: bank_t do
     undefine queue[b];
     queue_count[b] := 0;
-    turn[b] := 0;
   end;
   for c: class_t do
     write_bank[c] := (start_banks >> c) & 1;
@@ -179,6 +177,7 @@ ruleset choice: 0..5 do
     bank: bank_t;
     found: boolean;
     holding: boolean;
+    usable: boolean;
     candidate: class_t;
     freed: array [class_t] of array [bank_t] of boolean;
   begin
@@ -247,13 +246,30 @@ ruleset choice: 0..5 do
       wait := wait + 1;
     end;
 
-    -- read slot: each bank reads one beat into a free prefetch register
+    -- read slot: each bank reads one beat into a free prefetch register, for
+    -- the started TLP's class first and then in the order of the class heads
     if phase = 1 & TRAFFIC != 0 then
       for b: bank_t do
         found := false;
-        for step: 0..2 do
-          candidate := (turn[b] + step) % 3;
-          if !found & stored[candidate][b] > 0 then
+        for step: 0..TLPS do
+          if step = 0 then
+            candidate := 0;
+            usable := false;
+            for i: entry_t do
+              if i < tlp_count then
+                if tlp[i].started then
+                  candidate := tlp[i].class;
+                  usable := true;
+                end;
+              end;
+            end;
+          else
+            usable := step - 1 < tlp_count;
+            if usable then
+              candidate := tlp[step - 1].class;
+            end;
+          end;
+          if usable & !found & stored[candidate][b] > 0 then
             if PER_BANK = 1 then
               if prefetch[candidate][b] = EMPTY | freed[candidate][b] then
                 found := true;
@@ -270,7 +286,6 @@ ruleset choice: 0..5 do
               prefetch[candidate][b] := READING;
               freed[candidate][b] := false;
               read_bank[candidate] := 1 - b;
-              turn[b] := (candidate + 1) % 3;
             end;
           end;
         end;
