@@ -287,7 +287,9 @@ classes. The bank model showed that one prefetched beat per class loses the rate
 and completions alternating in phase, both classes want the same bank in every read slot, and a lone
 completion inside a posted stream can wait without bound. Egress therefore keeps one prefetch
 register per class and bank, and can take a beat straight from the bank output in the cycle after
-its read slot. Posted writes and one-beat completions that alternate one a cycle then leave at one
+its read slot. Each bank reads first for the class of the TLP being sent and then for the oldest
+class head, because a round-robin order lost about 3% of the posted rate once verdicts took five
+cycles. Posted writes and one-beat completions that alternate one a cycle then leave at one
 beat a cycle, and a lone completion leaves at most 5 cycles after its beat enters its bank queue.
 
 A blocked TLP frees its beat slots only once all its beats are written, because a late beat would
