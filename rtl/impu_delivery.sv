@@ -201,36 +201,48 @@ module impu_delivery
     assign write_now[bank] = !read_phase && queue_valid[bank];
   end
 
-  // stored beats per class and bank, and the next row to read
+  // Stored beats per class and bank, and the next address to read. The
+  // counts and addresses are updated from decisions that settle late in the
+  // cycle, so each next value is prepared before that select.
   logic [2:0][1:0][7:0] stored;
-  logic [2:0][1:0][6:0] read_row;
+  logic [2:0][1:0]      stored_nonzero;
+  logic [2:0][1:0][7:0] read_address;
   logic [1:0]           read_now;
   logic [1:0][1:0]      read_class;
+  logic [2:0][1:0]      taken;
 
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_stored
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      logic written;
-      logic taken;
+      localparam logic [7:0] FIRST = RING_BASE[class_index];
+      localparam logic [7:0] LAST = RING_BASE[class_index] + {1'b0, RING_LAST_ROW[class_index]};
+
+      logic       written;
+      logic [7:0] stored_up;
+      logic [7:0] stored_down;
+      logic [7:0] address_after;
 
       assign written = write_now[bank] && (queue_class[bank] == 2'(class_index));
-      assign taken = read_now[bank] && (read_class[bank] == 2'(class_index));
+      assign stored_up = stored[class_index][bank] + 8'd1;
+      assign stored_down = stored[class_index][bank] - 8'd1;
+      assign address_after = (read_address[class_index][bank] == LAST)
+                           ? FIRST
+                           : read_address[class_index][bank] + 8'd1;
 
       always_ff @(posedge clk) begin
         if (reset) begin
           stored[class_index][bank] <= 8'd0;
-          read_row[class_index][bank] <= 7'd0;
+          stored_nonzero[class_index][bank] <= 1'b0;
+          read_address[class_index][bank] <= FIRST;
         end else begin
           if (written) begin
-            stored[class_index][bank] <= stored[class_index][bank] + 8'd1;
-          end else if (taken) begin
-            stored[class_index][bank] <= stored[class_index][bank] - 8'd1;
+            stored[class_index][bank] <= stored_up;
+            stored_nonzero[class_index][bank] <= 1'b1;
+          end else if (taken[class_index][bank]) begin
+            stored[class_index][bank] <= stored_down;
+            stored_nonzero[class_index][bank] <= stored_down != 8'd0;
           end
-          if (taken) begin
-            if (read_row[class_index][bank] == RING_LAST_ROW[class_index]) begin
-              read_row[class_index][bank] <= 7'd0;
-            end else begin
-              read_row[class_index][bank] <= read_row[class_index][bank] + 7'd1;
-            end
+          if (taken[class_index][bank]) begin
+            read_address[class_index][bank] <= address_after;
           end
         end
       end
@@ -315,39 +327,81 @@ module impu_delivery
     head_older[CLASS_COMPLETION][CLASS_NONPOSTED] = !nonposted_before_completion;
   end
 
+  // A full register may be read into when the egress takes its beat in the
+  // same cycle, which is known only late. We decide the slot for each class
+  // that might take from the bank, and for none, and select at the end.
+  localparam int CHOICES = CLASSES + 1;
+
+  logic [1:0][7:0] macro_address;
+  logic [1:0]      macro_enable;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_read
-    logic [2:0] wanted;
-    logic [1:0] chosen;
-    logic       found;
-    logic [2:0] oldest_wanted;
+    logic [CHOICES-1:0]      choice;
+    logic [CHOICES-1:0]      found;
+    logic [CHOICES-1:0][1:0] chosen;
+    logic [CHOICES-1:0][7:0] address;
+    logic [CHOICES-1:0]      enable;
+    logic [CHOICES-1:0][2:0] read_for;
 
-    for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_want
-      assign wanted[class_index] = (stored[class_index][bank] != 8'd0)
-                                && (!prefetch_valid[class_index][bank] || consume[class_index][bank]);
-    end
+    for (genvar taker = 0; taker < CHOICES; taker++) begin : g_choice
+      logic [2:0] wanted;
+      logic [2:0] oldest_wanted;
 
-    for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_oldest
-      logic [2:0] older_wanted;
-
-      for (genvar other = 0; other < CLASSES; other++) begin : g_other
-        if (other == class_index) begin : g_self
-          assign older_wanted[other] = 1'b0;
-        end else begin : g_pair
-          assign older_wanted[other] = wanted[other] && head_older[other][class_index];
-        end
+      for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_want
+        assign wanted[class_index] = stored_nonzero[class_index][bank]
+                                  && (!prefetch_valid[class_index][bank] || (taker == class_index));
       end
 
-      assign oldest_wanted[class_index] = wanted[class_index] && (older_wanted == 3'd0);
+      for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_oldest
+        logic [2:0] older_wanted;
+
+        for (genvar other = 0; other < CLASSES; other++) begin : g_other
+          if (other == class_index) begin : g_self
+            assign older_wanted[other] = 1'b0;
+          end else begin : g_pair
+            assign older_wanted[other] = wanted[other] && head_older[other][class_index];
+          end
+        end
+
+        assign oldest_wanted[class_index] = wanted[class_index] && (older_wanted == 3'd0);
+      end
+
+      assign found[taker] = wanted != 3'd0;
+      assign chosen[taker] = (engine_busy && wanted[engine_class]) ? engine_class
+                           : oldest_wanted[CLASS_POSTED] ? 2'(CLASS_POSTED)
+                           : oldest_wanted[CLASS_NONPOSTED] ? 2'(CLASS_NONPOSTED)
+                           : 2'(CLASS_COMPLETION);
+      assign address[taker] = read_phase ? read_address[chosen[taker]][bank] : queue_row[bank];
+      assign enable[taker] = read_phase ? found[taker] : queue_valid[bank];
+
+      for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_for
+        assign read_for[taker][class_index] = read_phase && found[taker]
+                                           && (chosen[taker] == 2'(class_index));
+      end
     end
 
-    assign found = wanted != 3'd0;
-    assign chosen = (engine_busy && wanted[engine_class]) ? engine_class
-                  : oldest_wanted[CLASS_POSTED] ? 2'(CLASS_POSTED)
-                  : oldest_wanted[CLASS_NONPOSTED] ? 2'(CLASS_NONPOSTED)
-                  : 2'(CLASS_COMPLETION);
+    assign choice[CLASSES-1:0] = {consume[2][bank], consume[1][bank], consume[0][bank]};
+    assign choice[CLASSES] = choice[CLASSES-1:0] == 3'd0;
 
-    assign read_now[bank] = read_phase && found;
-    assign read_class[bank] = chosen;
+    always_comb begin
+      read_class[bank] = 2'd0;
+      macro_address[bank] = 8'd0;
+      macro_enable[bank] = 1'b0;
+      read_now[bank] = 1'b0;
+      for (int taker = 0; taker < CHOICES; taker++) begin
+        read_class[bank] = read_class[bank] | (chosen[taker] & {2{choice[taker]}});
+        macro_address[bank] = macro_address[bank] | (address[taker] & {8{choice[taker]}});
+        macro_enable[bank] = macro_enable[bank] | (enable[taker] && choice[taker]);
+        read_now[bank] = read_now[bank] | (read_phase && found[taker] && choice[taker]);
+      end
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        taken[class_index][bank] = 1'b0;
+        for (int taker = 0; taker < CHOICES; taker++) begin
+          taken[class_index][bank] = taken[class_index][bank]
+                                  | (read_for[taker][class_index] && choice[taker]);
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -358,28 +412,26 @@ module impu_delivery
     end
 
     always_ff @(posedge clk) begin
-      landing_class[bank] <= chosen;
+      landing_class[bank] <= read_class[bank];
     end
   end
 
+  // The register is always empty when a beat lands, so the data is loaded on
+  // every landing and only the valid flag depends on the late take.
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_prefetch
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      logic load;
-
-      assign load = landing[class_index][bank] && !consume[class_index][bank];
-
       always_ff @(posedge clk) begin
         if (reset) begin
           prefetch_valid[class_index][bank] <= 1'b0;
-        end else if (load) begin
-          prefetch_valid[class_index][bank] <= 1'b1;
+        end else if (landing[class_index][bank]) begin
+          prefetch_valid[class_index][bank] <= !consume[class_index][bank];
         end else if (consume[class_index][bank]) begin
           prefetch_valid[class_index][bank] <= 1'b0;
         end
       end
 
       always_ff @(posedge clk) begin
-        if (load) begin
+        if (landing[class_index][bank]) begin
           prefetch_data[class_index][bank] <= bank_data[bank];
         end
       end
@@ -428,17 +480,10 @@ module impu_delivery
   end
 
   // buffer macros: bank 0 holds the first beat of a row, bank 1 the second
-  logic [1:0]       macro_enable;
-  logic [1:0][7:0]  macro_address;
-  logic [1:0][7:0]  read_address;
   logic [7:0][127:0] data_read;
   logic [1:0][63:0]  check_read;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_address
-    assign read_address[bank] = RING_BASE[read_class[bank]]
-                              + {1'b0, read_row[read_class[bank]][bank]};
-    assign macro_enable[bank] = write_now[bank] || read_now[bank];
-    assign macro_address[bank] = read_phase ? read_address[bank] : queue_row[bank];
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_data
     assign bank_data[bank] = {check_read[bank], data_read[4*bank+3], data_read[4*bank+2],
                               data_read[4*bank+1], data_read[4*bank]};
   end
@@ -597,63 +642,85 @@ module impu_delivery
                                && (!eligible[CLASS_POSTED] || !posted_before_completion)
                                && (!eligible[CLASS_NONPOSTED] || !nonposted_before_completion);
 
-  // picked head
+  // What a pick of each head would load, prepared from the head registers
+  // ahead of the pick. A TLP whose beats outlast its pick goes to the engine:
+  // a passed TLP after its first beat, a blocked one for all its beats. The
+  // record fields are the write access, requester ID and first page.
+  logic [2:0]        to_engine;
+  logic [2:0][6:0]   engine_start;
+  logic [2:0][44:0]  head_fields;
+
+  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_head_fields
+    logic        write_access;
+    logic [27:0] page;
+
+    assign to_engine[class_index] = send_data[class_index] ? (head_beats[class_index] > 7'd1)
+                                                           : has_beats[class_index];
+    assign engine_start[class_index] = send_data[class_index] ? head_beats[class_index] - 7'd1
+                                                              : head_beats[class_index];
+
+    if (class_index == CLASS_POSTED) begin : g_posted
+      assign write_access = 1'b1;
+    end else if (class_index == CLASS_NONPOSTED) begin : g_nonposted
+      assign write_access = head_header[class_index][30];
+    end else begin : g_completion
+      assign write_access = 1'b0;
+    end
+
+    if (class_index == CLASS_COMPLETION) begin : g_no_page
+      assign page = 28'd0;
+    end else begin : g_page
+      assign page = head_header[class_index][29]
+                  ? {head_header[class_index][71:64], head_header[class_index][127:108]}
+                  : {8'd0, head_header[class_index][95:76]};
+    end
+
+    assign head_fields[class_index] = {write_access, head_header[class_index][63:48], page};
+  end
+
+  // picked head, as an AND-OR of the one-hot pick
   logic         picked;
   logic [1:0]   picked_class;
   logic         picked_pass;
   logic         picked_drop;
   logic         picked_send_data;
-  logic [6:0]   picked_beats;
+  logic         picked_engine;
+  logic [6:0]   picked_start;
   logic [7:0]   picked_sequence;
   logic [127:0] picked_header;
   logic [44:0]  picked_fields;
-  logic         picked_engine;
 
   always_comb begin
-    picked_class = 2'd0;
     picked_pass = 1'b0;
     picked_drop = 1'b0;
     picked_send_data = 1'b0;
-    picked_beats = 7'd0;
+    picked_engine = 1'b0;
+    picked_start = 7'd0;
     picked_sequence = 8'd0;
     picked_header = 128'd0;
+    picked_fields = 45'd0;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      if (pick[class_index]) begin
-        picked_class = 2'(class_index);
-        picked_pass = head_pass[class_index];
-        picked_drop = drop[class_index];
-        picked_send_data = send_data[class_index];
-        picked_beats = head_beats[class_index];
-        picked_sequence = head_sequence[class_index];
-        picked_header = head_header[class_index];
-      end
+      picked_pass = picked_pass | (pick[class_index] && head_pass[class_index]);
+      picked_drop = picked_drop | (pick[class_index] && drop[class_index]);
+      picked_send_data = picked_send_data | (pick[class_index] && send_data[class_index]);
+      picked_engine = picked_engine | (pick[class_index] && to_engine[class_index]);
+      picked_start = picked_start | (engine_start[class_index] & {7{pick[class_index]}});
+      picked_sequence = picked_sequence | (head_sequence[class_index] & {8{pick[class_index]}});
+      picked_header = picked_header | (head_header[class_index] & {128{pick[class_index]}});
+      picked_fields = picked_fields | (head_fields[class_index] & {45{pick[class_index]}});
     end
   end
 
   assign picked = pick != 3'd0;
-
-  // A TLP whose beats outlast its pick goes to the engine: a passed TLP
-  // after its first beat, a blocked one for all its beats.
-  assign picked_engine = picked && (picked_send_data ? (picked_beats > 7'd1)
-                                                      : (picked_beats != 7'd0));
-
-  // record fields: write access, requester ID, first page
-  logic        picked_write;
-  logic        picked_long;
-  logic [27:0] picked_page;
-
-  assign picked_write = (picked_class == 2'(CLASS_POSTED))
-                     || ((picked_class == 2'(CLASS_NONPOSTED)) && picked_header[30]);
-  assign picked_long = picked_header[29];
-  assign picked_page = (picked_class == 2'(CLASS_COMPLETION)) ? 28'd0
-                     : picked_long ? {picked_header[71:64], picked_header[127:108]}
-                                   : {8'd0, picked_header[95:76]};
-  assign picked_fields = {picked_write, picked_header[63:48], picked_page};
+  assign picked_class = {pick[CLASS_COMPLETION], pick[CLASS_NONPOSTED]};
 
   // beats consumed this cycle
+  logic [2:0] source;
+
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_consume
     logic taking;
 
+    assign source[class_index] = engine_busy ? (engine_class == 2'(class_index)) : pick[class_index];
     assign taking = (pick[class_index] && send_data[class_index])
                  || (engine_beat && (engine_class == 2'(class_index)));
 
@@ -674,7 +741,7 @@ module impu_delivery
     if (reset) begin
       engine_left <= 7'd0;
     end else if (picked_engine) begin
-      engine_left <= picked_send_data ? picked_beats - 7'd1 : picked_beats;
+      engine_left <= picked_start;
     end else if (engine_beat) begin
       engine_left <= engine_left - 7'd1;
     end
@@ -689,25 +756,27 @@ module impu_delivery
     end
   end
 
-  // tx credit counts
+  // tx credit counts, with the count after a pick prepared before it
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_credit
-    logic header_used;
-    logic [6:0] beats_used;
+    logic       header_used;
+    logic       beats_used;
+    logic [7:0] header_kept;
+    logic [9:0] data_kept;
+    logic [9:0] data_sent;
 
     assign header_used = pick[class_index] && !drop[class_index];
-    assign beats_used = (pick[class_index] && send_data[class_index]) ? head_beats[class_index] : 7'd0;
+    assign beats_used = pick[class_index] && send_data[class_index];
+    assign header_kept = header_credits[class_index] + 8'(header_credit_in[class_index]);
+    assign data_kept = data_credits[class_index] + 10'(data_credit_in[class_index]);
+    assign data_sent = data_kept - 10'(head_beats[class_index]);
 
     always_ff @(posedge clk) begin
       if (reset || !tx_active) begin
         header_credits[class_index] <= 8'd0;
         data_credits[class_index] <= 10'd0;
       end else begin
-        header_credits[class_index] <= header_credits[class_index]
-                                     + 8'(header_credit_in[class_index])
-                                     - 8'(header_used);
-        data_credits[class_index] <= data_credits[class_index]
-                                   + 10'(data_credit_in[class_index])
-                                   - 10'(beats_used);
+        header_credits[class_index] <= header_used ? header_kept - 8'd1 : header_kept;
+        data_credits[class_index] <= beats_used ? data_sent : data_kept;
       end
     end
   end
@@ -716,7 +785,7 @@ module impu_delivery
   logic [2:0] header_freed;
 
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_free
-    assign header_freed[class_index] = (pick[class_index] && !picked_engine)
+    assign header_freed[class_index] = (pick[class_index] && !to_engine[class_index])
                                     || (engine_beat && (engine_left == 7'd1)
                                         && (engine_class == 2'(class_index)));
 
@@ -726,8 +795,7 @@ module impu_delivery
         free_beats[class_index] <= 7'd0;
       end else begin
         free_header[class_index] <= header_freed[class_index];
-        free_beats[class_index] <= 7'(read_now[0] && (read_class[0] == 2'(class_index)))
-                                 + 7'(read_now[1] && (read_class[1] == 2'(class_index)));
+        free_beats[class_index] <= 7'(taken[class_index][0]) + 7'(taken[class_index][1]);
       end
     end
   end
@@ -740,9 +808,14 @@ module impu_delivery
   logic [575:0] stage_beat;
   logic [1:0]   stage_class;
   logic [44:0]  stage_fields;
-  logic [1:0]   beat_source;
+  logic [575:0] source_beat;
 
-  assign beat_source = engine_busy ? engine_class : picked_class;
+  always_comb begin
+    source_beat = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      source_beat = source_beat | (class_beat[class_index] & {576{source[class_index]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -750,15 +823,15 @@ module impu_delivery
       stage_beat_valid <= 1'b0;
     end else begin
       stage_header_valid <= picked && !picked_drop;
-      stage_beat_valid <= (picked && picked_send_data) || (engine_beat && !engine_discard);
+      stage_beat_valid <= picked_send_data || (engine_beat && !engine_discard);
     end
   end
 
   always_ff @(posedge clk) begin
     stage_abort <= !picked_pass;
     stage_header <= picked_header;
-    stage_beat <= class_beat[beat_source];
-    stage_class <= beat_source;
+    stage_beat <= source_beat;
+    stage_class <= {source[CLASS_COMPLETION], source[CLASS_NONPOSTED]};
     stage_fields <= engine_busy ? engine_fields : picked_fields;
   end
 

@@ -304,13 +304,35 @@ module impu_region_check
                                 : lane_entry[4*access_group+entry];
   end
 
-  impu_secded_encode #(
-    .DATA_BITS (232),
-    .CHECK_BITS(9)
-  ) u_encode (
-    .data (merged),
-    .check(merged_check)
-  );
+  // The code is linear, so the check bits of each entry's two sources are
+  // formed first and the access mask selects between them afterwards. This
+  // keeps the mask's fanout off the front of the parity trees.
+  logic [3:0][8:0] entry_check;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry_check
+    logic [8:0] stage_check;
+    logic [8:0] table_check;
+
+    impu_secded_encode #(
+      .DATA_BITS (232),
+      .CHECK_BITS(9)
+    ) u_stage_encode (
+      .data (232'(region_stage[58*entry+:58]) << (58*entry)),
+      .check(stage_check)
+    );
+
+    impu_secded_encode #(
+      .DATA_BITS (232),
+      .CHECK_BITS(9)
+    ) u_table_encode (
+      .data (232'(lane_entry[4*access_group+entry]) << (58*entry)),
+      .check(table_check)
+    );
+
+    assign entry_check[entry] = access_mask[entry] ? stage_check : table_check;
+  end
+
+  assign merged_check = entry_check[0] ^ entry_check[1] ^ entry_check[2] ^ entry_check[3];
 
   // The committed word is registered before the write, with any injected error
   // already applied, so that the merge and the code do not share a cycle with
@@ -725,9 +747,13 @@ module impu_region_check
     return count;
   endfunction
 
+  // The zero test selects after the sum instead of feeding the adder.
   function automatic logic [15:0] owed_next(input logic [15:0] owed, input logic [3:0] added);
     logic [16:0] sum;
-    sum = 17'(owed) + 17'(added) - 17'(owed != 16'd0);
+    sum = 17'(owed) + 17'(added) - 17'd1;
+    if (owed == 16'd0) begin
+      return 16'(added);
+    end
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
