@@ -3,7 +3,7 @@
 // regions while their payload waits in the buffer; passed requests leave at
 // the egress port in PCIe order, blocked ones are dropped or flagged and logged.
 module impu #(
-  parameter int LANES = 32
+  parameter int LANES = 8
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
