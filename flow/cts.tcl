@@ -169,6 +169,12 @@ foreach entry $sram_clocks {
   puts $report [format "%s\t%s\t%.1f" $sram [[$best getNet] getName] [expr {double($best_distance) / $dbu}]]
 }
 close $report
+
+# shift order within each chain by leaf clock net
+source [file join $flow_dir scan.tcl]
+set reordered [reorder_chains_by_leaf $block]
+puts "scan: $reordered flops reordered by leaf clock net"
+
 global_connect
 detailed_placement
 
@@ -189,6 +195,10 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 # repair at the slow and fast corners
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_slack_margin
+# The kit's delay cells are barred with its other fractional cells, but one
+# of them buys the hold that takes three buffers, and they sit on short
+# nets inside the rows.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_slack_margin
 detailed_placement
 check_placement -verbose

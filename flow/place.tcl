@@ -43,6 +43,7 @@ close $report
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+repair_timing -setup -setup_margin $setup_slack_margin
 
 # legalization
 detailed_placement

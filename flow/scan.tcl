@@ -297,3 +297,122 @@ proc ports_by_x {block prefix} {
   }
   return [lmap port [lsort -integer -index 1 $ports] {lindex $port 0}]
 }
+
+# Reorder within each chain once the tree exists
+# A shift path between flops of two leaf clusters carries the skew and the
+# derate of the diverging branches and misses hold by a few ps, so nearly
+# every scan input took a hold buffer. Each chain keeps its flops, its ends
+# and the order in which its clusters first appear, and runs through the
+# flops of one leaf net before it moves to the next.
+proc scan_predecessor {si} {
+  set net [$si getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port $bterm]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return [list flop $inst]
+    }
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+proc scan_chains {block} {
+  set heads [dict create]
+  set successor [dict create]
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL"} {
+      continue
+    }
+    lassign [scan_predecessor $si] kind source
+    if {$kind eq "port"} {
+      dict set heads [$source getName] $inst
+    } elseif {$kind eq "flop"} {
+      dict set successor [$source getName] $inst
+    }
+  }
+  set chains [dict create]
+  dict for {port inst} $heads {
+    set members {}
+    while {1} {
+      lappend members $inst
+      if {![dict exists $successor [$inst getName]]} {
+        break
+      }
+      set inst [dict get $successor [$inst getName]]
+    }
+    dict set chains $port $members
+  }
+  return $chains
+}
+
+proc reorder_chains_by_leaf {block} {
+  set moved 0
+  dict for {port members} [scan_chains $block] {
+    set last [lindex $members end]
+    set groups [dict create]
+    foreach flop [lrange $members 0 end-1] {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order {}
+    dict for {leaf flops} $groups {
+      lappend order {*}$flops
+    }
+    lappend order $last
+
+    # old shift wiring out, then the new order in
+    set input_net [[$block findBTerm $port] getNet]
+    foreach flop $order {
+      [$flop findITerm SI] disconnect
+    }
+    set net $input_net
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$flop getName]_QN"]
+        [$flop findITerm QN] connect $net
+      }
+    }
+    incr moved [llength $order]
+  }
+
+  # buffers that only served the old shift paths
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+      }
+    }
+  }
+  return $moved
+}

@@ -51,7 +51,10 @@ set tap_distance 25
 
 # timing repair, in ps and in percent of the Liberty limits
 set setup_slack_margin 0
-set hold_slack_margin 10
+# Most shift paths between chained flops miss hold by a few ps once the
+# tree is built, so a margin above the estimate's error buys a buffer on
+# nearly every scan input.
+set hold_slack_margin 4
 set slew_margin 20
 set capacitance_margin 20
 
