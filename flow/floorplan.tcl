@@ -338,20 +338,15 @@ set_io_pin_constraint -pin_names [dict get $edge_ports rx_] -region left:$pin_ma
 set_io_pin_constraint -pin_names [dict get $edge_ports tx_] -region right:$pin_margin-$tx_top
 set_io_pin_constraint -pin_names [dict get $edge_ports cfg_] -region top:$cfg_left-$cfg_right
 
-# The south pins stay off the buffer banks so that their wires reach the
-# cells without crossing a macro.
+# The south pins stay in the ingress and east strips. The row channels
+# between the bank columns are full of row registers and their hold cells,
+# and pins there overflowed global routing at the south edge.
 set_io_pin_constraint -pin_names [dict get $edge_ports south] -region bottom:*
-set excluded {}
-foreach inst [concat $data_banks $check_banks $stream_table] {
-  set box [$inst getBBox]
-  if {[$box yMin] == 0} {
-    lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-  }
-}
+set excluded [list -exclude [format "bottom:%.3f-%.3f" $south_row_start $south_row_end]]
 # The grid has no M3 or M4 straps, and the macros block both layers, so
 # pins on them are clear of the straps as long as they stay off the
 # macros: the north pins keep to the lane channel east of the third
-# region column, and the south pins to the gaps between the banks.
+# region column, and the south pins to the two strips beside the banks.
 place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance $pin_margin {*}$excluded
 
 # scan flops

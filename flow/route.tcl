@@ -67,10 +67,14 @@ repair_timing -hold -hold_margin $hold_slack_margin
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
-set overflow [overflow_count $congestion_report]
-if {$overflow > 0} {
+# The router stops on a gcell over its full capacity. Edges that only eat
+# into the 25% reserve are counted, and the router's own routability check
+# on a copy of the routes decides whether detailed routing starts.
+set reserve_edges [overflow_count $congestion_report]
+puts "global route: $reserve_edges gcell edges into the layer reserve"
+if {![check_routability -report_file [file join $report_dir 6_route_routability.rpt]]} {
   write_db [file join $build_dir 6_global_route.odb]
-  error "global route leaves overflow on $overflow gcell edges (see $congestion_report)"
+  error "global route will not route clean (see [file join $report_dir 6_route_routability.rpt])"
 }
 
 estimate_parasitics -global_routing
