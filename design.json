@@ -50,13 +50,26 @@
   "bench": {
     "top": "impu_tb",
     "files": [
+      "tb/impu_model.sv",
       "tb/impu_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=faults",
+      "+test=ordering",
+      "+test=tables",
+      "+test=ecc",
+      "+test=faultlog",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=axi",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",
@@ -70,9 +83,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/impu_func.sdc"
+      "constraints/impu_func.sdc",
+      "constraints/impu_shift.sdc"
     ]
   },
   "goal": {

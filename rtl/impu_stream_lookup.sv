@@ -170,7 +170,7 @@ module impu_stream_lookup
   end
 
   // The header credits bound the checked TLPs in the block to the queue depth.
-  overflow_check : assert property (@(posedge clk) disable iff (reset) !(push && queue_full && !pop));
+  overflow_check : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && queue_full && !pop));
 
   // stream SRAM port
   logic        sram_enable;
