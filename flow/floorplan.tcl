@@ -343,6 +343,18 @@ set_io_pin_constraint -pin_names [dict get $edge_ports cfg_] -region top:$cfg_le
 # and pins there overflowed global routing at the south edge.
 set_io_pin_constraint -pin_names [dict get $edge_ports south] -region bottom:*
 set excluded [list -exclude [format "bottom:%.3f-%.3f" $south_row_start $south_row_end]]
+
+# The M5 straps reach the rails at the top and bottom core edges through
+# via stacks with M3 pads, which an M3 pin beside them would touch, so the
+# north and south pins keep clear of every strap pair.
+set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  set from [expr {max(0.0, $x - 0.2)}]
+  set to [expr {min($core_width, $x + $strap_pair + 0.2)}]
+  foreach edge {top bottom} {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+  }
+}
 # The grid has no M3 or M4 straps, and the macros block both layers, so
 # pins on them are clear of the straps as long as they stay off the
 # macros: the north pins keep to the lane channel east of the third

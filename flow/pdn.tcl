@@ -28,7 +28,7 @@ set m7_width 0.544
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {2 * $pair_offset - $m7_width}] \
@@ -47,7 +47,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # get their own grid with M6 straps at three times the core pitch. They
 # draw 1.5 mW each over 1,400 um2, about 1 uW/um2.
 define_pdn_grid -name buffer -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid buffer -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid buffer -layer M6 -width 0.288 -spacing 0.096 -pitch 16.2 -offset 0.513
 add_pdn_connect -grid buffer -layers {M4 M5}
 add_pdn_connect -grid buffer -layers {M5 M6}

@@ -44,6 +44,12 @@ set fill_cells {
   DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 }
 
+# M5 straps over the cells, shared by the grid and the pin placement
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+
 # floorplan
 set core_utilization 0.62
 set core_aspect_ratio 1.2

@@ -439,7 +439,7 @@ result [expr {$stray == 0}] "$stray shapes outside M1 to M7 for supplies and M2 
 # scan input and on from the flop's output to the next, ending at a
 # scan_out port.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc scan_successors {net} {
