@@ -22,7 +22,7 @@ STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
 
-.PHONY: all platform synth floorplan pdn place cts route eco final model bench check signoff ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -119,19 +119,33 @@ check: $(BUILD_DIR)/4_place.def
 	@grep "^FAIL  pins on their planned edges" $(BUILD_DIR)/misplaced_pin/check.log \
 	  || { echo "check: the floorplan check failed the moved pin for another reason"; tail -5 $(BUILD_DIR)/misplaced_pin/check.log; exit 1; }
 
-# Sign-off rebuilds every stage to the final layout, then runs every check.
-signoff: final check
-	signoff run $(SIGNOFF_CONFIG)
+# targets that the sign-off command does not measure
+targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
+	DEF=$(BUILD_DIR)/2_floorplan.def OUTLINE=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
+	DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 
-# landing checks: early sign-off on the placed layout, the project's checks,
-# the flow through routing and equivalence of the routed netlist
+# landing check of the routed layout, and once on a layout that must fail it
+landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
+	python3 tests/check_landing.py $(BUILD_DIR)/reports/7_final_figures.txt signoff/pending
+	@if python3 tests/check_landing.py tests/cases/routed_with_violations.txt signoff/pending > $(BUILD_DIR)/landing_bad.log; then \
+	  echo "landing: the check passed a layout with router violations and negative slack"; exit 1; \
+	fi
+
+# Sign-off rebuilds every stage to the final layout, then runs every check.
+signoff: final check targets landing
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+# landing checks: the function checks, early sign-off on the placed layout,
+# the project's checks, the flow through routing and equivalence of the
+# final netlist with the RTL
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD_ROOT)/signoff/ci_function
 	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def -j 4 --out $(BUILD_ROOT)/signoff/ci_early
 	$(MAKE) check
-	$(MAKE) route
-	$(MAKE) equivalence
+	$(MAKE) final
+	$(MAKE) targets landing
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
 
 clean:
 	rm -rf $(BUILD_DIR) $(PLATFORM_DIR)

@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/impu_func.sdc",
-      "constraints/impu_shift.sdc"
+      "constraints/impu_func.sdc"
     ]
   },
   "goal": {

@@ -67,8 +67,12 @@ set_max_delay 952 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # scan ports
-# With scan_en held at 0 no flop loads its scan input and nothing outside
-# reads the chain outputs, so both ends of the chains are false in this mode.
-# Shift mode times them.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# With scan_en held at 0 no flop loads its scan input, so the chain inputs
+# reach nothing in this mode. The last flop of each chain still drives its
+# scan_out pin, and both ends get half a core period at the south edge.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_edge -max 476 $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_output_delay {*}$core_edge -max 476 $scan_outputs
+set_output_delay {*}$core_edge -min 0 $scan_outputs

@@ -98,3 +98,57 @@ foreach pin [all_registers -clock_pins] {
 set channel [open $report a]
 puts $channel [format "worst register clock pin slew, all corners: %.1f ps at %s" $worst_slew $worst_pin]
 close $channel
+
+# landing figures
+# One line per figure for the landing check, which fails on any that is
+# not zero (or, for slack, negative) unless signoff/pending lists it.
+set drc_channel [open $drc_report r]
+set router_violations [regexp -all -line {^violation type:} [read $drc_channel]]
+close $drc_channel
+
+set block [ord::get_db_block]
+set unrouted_nets 0
+set open_supply_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted_nets
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply_pins
+    }
+  }
+}
+
+set setup_report [file join $report_dir 7_final_check_setup.rpt]
+check_setup -verbose > $setup_report
+# Of the endpoints that check_setup lists, input ports that drive nothing
+# are judged as unread inputs, and the reset synchronizers' first stages
+# are bounded by set_max_delay, so neither counts here.
+set setup_channel [open $setup_report r]
+set listing [lindex [regexp -inline {unconstrained endpoints\.\n((?:  \S+\n)*)} [read $setup_channel]] 1]
+close $setup_channel
+set bounded [lmap pin [get_fanout -from [get_ports {core_rst_n cfg_rst_n}] -endpoints_only] {get_full_name $pin}]
+set unconstrained 0
+foreach endpoint [split [string trim $listing] "\n"] {
+  set endpoint [string trim $endpoint]
+  if {$endpoint eq {} || [string first / $endpoint] < 0 || $endpoint in $bounded} {
+    continue
+  }
+  incr unconstrained
+}
+
+set channel [open [file join $report_dir 7_final_figures.txt] w]
+puts $channel "router_violations $router_violations"
+puts $channel "unrouted_nets $unrouted_nets"
+puts $channel "unconnected_supply_pins $open_supply_pins"
+puts $channel "unconstrained_endpoints $unconstrained"
+puts $channel [format "setup_slack_ps %.2f" [sta::worst_slack -max]]
+puts $channel [format "hold_slack_ps %.2f" [sta::worst_slack -min]]
+close $channel
