@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run of the full-size ``impu`` that decided something, newest last. Slack is at the slow
+corner (SS) for setup and the fast corner (FF) for hold, in ps, from the flow's own reports
+(placement estimates before routing, the flow's extraction after it). Cell area excludes the
+macros and is read after placement, or after the clock tree and its repair in the last row. The sign-off command's figures are in its own rows once it has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - GR overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, 8/16/32 lanes
+     - 86c8f20
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,486 / 15,193 / 16,477
+     - `First synthesis and the lane count <01_lane_count.rst>`_
+   * - first placement, 8 lanes
+     - eb411b3
+     - placement
+     - -261
+     - -24,923
+     -
+     -
+     -
+     - 17,051
+     - `First placement <02_first_placement.rst>`_
+   * - placement after the delivery rework
+     - 86c8f20
+     - placement
+     - -94
+     - -1,520
+     -
+     -
+     -
+     -
+     - `First placement <02_first_placement.rst>`_
+   * - placement with setup repair
+     - 4f14aa0
+     - placement
+     - +49
+     - 0
+     -
+     -
+     -
+     -
+     - `First placement <02_first_placement.rst>`_
+   * - clock tree, hold repair
+     - 4f14aa0
+     - clock tree
+     - +2
+     - 0
+     - +0.5
+     -
+     -
+     -
+     - `Hold buffers on the scan paths <03_hold_buffers.rst>`_
+   * - global route
+     - 1109f59
+     - detailed route
+     - -18
+     - -51
+     - +2.6
+     - 0 (177 edges into the 25% reserve)
+     - 3
+     -
+     - `Global routing and the edge pins <04_routing.rst>`_
+   * - routed, ECO, GDS
+     - c9393c2
+     - GDS
+     - -0.1
+     - -0.1
+     - +9.6
+     - 0
+     - 0
+     - 18,781
+     - `Global routing and the edge pins <04_routing.rst>`_
+
+The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
+``scripts/picture.tcl`` from the DEF of the run in the last row.
