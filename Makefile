@@ -130,6 +130,11 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	@if python3 tests/check_landing.py tests/cases/routed_with_violations.txt signoff/pending > $(BUILD_DIR)/landing_bad.log; then \
 	  echo "landing: the check passed a layout with router violations and negative slack"; exit 1; \
 	fi
+	python3 tests/cases/upper_metal_gds.py $(BUILD_DIR)/final/$(DESIGN_TOP).gds $(BUILD_DIR)/upper_metal.gds
+	@if python3 tests/check_gds_layers.py $(BUILD_DIR)/upper_metal.gds > $(BUILD_DIR)/upper_metal.log; then \
+	  echo "landing: the layer check passed a GDS with an M8 strap"; exit 1; \
+	fi
+	@rm -f $(BUILD_DIR)/upper_metal.gds
 
 # Sign-off rebuilds every stage to the final layout, then runs every check.
 signoff: final check targets landing
