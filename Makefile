@@ -22,7 +22,7 @@ STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
 
-.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing signoff ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing scan-shift reset-xcheck signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -97,6 +97,7 @@ $(BUILD_DIR)/final/$(DESIGN_TOP).gds: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(PLA
 
 # testbench and protocol models
 -include tools/sim.mk
+include tools/checks.mk
 -include model/model.mk
 
 # the project's own checks
@@ -137,7 +138,7 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	@rm -f $(BUILD_DIR)/upper_metal.gds
 
 # Sign-off rebuilds every stage to the final layout, then runs every check.
-signoff: final check targets landing
+signoff: final check targets landing scan-shift reset-xcheck
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 # landing checks: the function checks, early sign-off on the placed layout,
@@ -149,7 +150,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def -j 4 --out $(BUILD_ROOT)/signoff/ci_early
 	$(MAKE) check
 	$(MAKE) final
-	$(MAKE) targets landing
+	$(MAKE) targets landing scan-shift reset-xcheck
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
 
 clean:

@@ -234,10 +234,16 @@ proc stitch_chains {block chain_count scan_in_prefix scan_out_prefix last_stage_
     lappend fixed [lreplace $chain 2 2 $members]
   }
 
-  # ports by position along the south edge, chains by the centre of their stripe
+  # input ports by position along the south edge, chains by the centre of their stripe
   set chains [lsort -real -index 1 $fixed]
+  # Each chain ends on the scan output of its input's index, so that the
+  # chain map is scan_in[i] to scan_out[i].
   set inputs [ports_by_x $block $scan_in_prefix]
-  set outputs [ports_by_x $block $scan_out_prefix]
+  set outputs {}
+  foreach input $inputs {
+    regexp {\[(\d+)\]} [$input getName] -> index
+    lappend outputs [$block findBTerm "${scan_out_prefix}\[$index\]"]
+  }
   set lengths {}
   foreach chain $chains input [lrange $inputs 0 [expr {$chain_count - 1}]] output [lrange $outputs 0 [expr {$chain_count - 1}]] {
     set net [$input getNet]
