@@ -21,21 +21,24 @@ run, model or flow run that covers it.
        limit for a write slot while later posted writes pass it.
      - high
      - The two beats of a row lie in two banks with their own addresses, so each beat is written
-       alone in the next write slot. A four-beat queue per bank covers the imbalance.
+       alone in the next write slot. A two-beat queue per bank covers the imbalance, which the
+       bank model bounds at two beats.
      - the bank model, workload run (second phase)
    * - R2
      - Posted writes alternating with completions read every row twice from one row register, so
        only 256 bits a cycle leave.
      - high
-     - Each bank reads its own half row in every read slot, and egress prefetches one beat per
-       class.
+     - Each bank reads its own half row in every read slot, and egress keeps one prefetched beat
+       per class and bank, with a bypass from the bank output. The bank model showed that one per
+       class loses the rate.
      - workload run (second phase, ``FIGURE payload_bits_per_cycle``)
    * - R3
      - At 8 lanes, or when a table write takes a cycle, one-beat writes at one a cycle overwrite
        each other in the lookup stage and the posted queue head never gets a verdict.
      - high
      - A lookup queue in arrival order, bounded by the checked header credits, feeds the lookup.
-     - tables run with the lookup-queue assertion, first synthesis counts at 8, 16 and 32 lanes
+     - tables run with the lookup-queue assertion, at the built 8 lanes; first synthesis counts at
+       8, 16 and 32 lanes
    * - R4
      - A core reset with writes inside the block and credits held by the controller either overruns
        the queues or loses credits, and a cut TLP shifts later beats at the bridge.
