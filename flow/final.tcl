@@ -135,6 +135,14 @@ set setup_channel [open $setup_report r]
 set listing [lindex [regexp -inline {unconstrained endpoints\.\n((?:  \S+\n)*)} [read $setup_channel]] 1]
 close $setup_channel
 set bounded [lmap pin [get_fanout -from [get_ports {core_rst_n cfg_rst_n}] -endpoints_only] {get_full_name $pin}]
+# each supply net in one piece with its pins
+set supply_nets_cut 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} connected] || !$connected} {
+    incr supply_nets_cut
+  }
+}
+
 set unconstrained 0
 foreach endpoint [split [string trim $listing] "\n"] {
   set endpoint [string trim $endpoint]
@@ -148,6 +156,7 @@ set channel [open [file join $report_dir 7_final_figures.txt] w]
 puts $channel "router_violations $router_violations"
 puts $channel "unrouted_nets $unrouted_nets"
 puts $channel "unconnected_supply_pins $open_supply_pins"
+puts $channel "supply_nets_cut $supply_nets_cut"
 puts $channel "unconstrained_endpoints $unconstrained"
 puts $channel [format "setup_slack_ps %.2f" [sta::worst_slack -max]]
 puts $channel [format "hold_slack_ps %.2f" [sta::worst_slack -min]]

@@ -34,6 +34,15 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {2 * $pair_offset - $m7_width}] \
   -pitch $bump_pitch \
   -offset [expr {$bump_first - $pair_offset}]
+
+# A bank column that no bump pair crosses kept its own M5 and M6 grid as an
+# island (data 2 and 3, the check banks), so a second set of pairs runs
+# halfway between the bump columns. They carry current sideways from the
+# fed pairs and take no feed point of their own.
+add_pdn_stripe -grid core -layer M7 -width $m7_width \
+  -spacing [expr {2 * $pair_offset - $m7_width}] \
+  -pitch $bump_pitch \
+  -offset [expr {$bump_first + $bump_pitch / 2 - $pair_offset}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Landing check of the routed layout: router violations, unrouted nets,
-unconnected supply pins, unconstrained endpoints and negative slack fail,
+unconnected supply pins, supply nets in pieces, unconstrained endpoints and
+negative slack fail,
 unless signoff/pending lists the figure under its own name."""
 
 import sys
 
-COUNTS = ["router_violations", "unrouted_nets", "unconnected_supply_pins", "unconstrained_endpoints"]
+COUNTS = ["router_violations", "unrouted_nets", "unconnected_supply_pins", "supply_nets_cut",
+          "unconstrained_endpoints"]
 SLACKS = ["setup_slack_ps", "hold_slack_ps"]
 
 
