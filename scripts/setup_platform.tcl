@@ -29,9 +29,12 @@ proc write_file {path text} {
 }
 
 # technology LEF without M8, M9, V7 and V8
-# Layers go by name, vias and via rules by any layer they use. Everything
-# else, V9 and Pad included, is kept as the kit has it, so its decks apply.
-set removed_layers {M8 M9 V7 V8}
+# Layers go by name, vias and via rules by any layer they use. V9 joins M9
+# to the pad layer, so it goes with M9, and the pad layer above is then
+# joined to nothing; the router refuses a stack with a cut layer that has
+# no via, so both go. Everything else is kept as the kit has it, so its
+# decks apply.
+set removed_layers {M8 M9 V7 V8 V9 Pad}
 set tech_source [file join $lef_dir asap7_tech_1x_201209.lef]
 set kept {}
 set block {}
@@ -70,7 +73,7 @@ if {$block_name ne {}} {
   exit 1
 }
 
-set expected {M8 M9 V7 V8 VIA9Pad VIA89 VIA78 Pad_M9 M9_M8 M8_M7}
+set expected {M8 M9 V7 V8 V9 Pad VIA9Pad VIA89 VIA78 Pad_M9 M9_M8 M8_M7}
 if {[lsort $dropped_blocks] ne [lsort $expected]} {
   puts stderr "setup_platform: removed [lsort $dropped_blocks], expected [lsort $expected]"
   exit 1
