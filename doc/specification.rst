@@ -389,6 +389,14 @@ about 1,470 um2 of cells, which fills 39% of it before taps, clock tree and repa
 data pins of its four SRAMs from both sides. The verdicts of the two channels are gathered between
 them.
 
+The first synthesis at 8 lanes gave 14,486 um2 of cells and the scan swap adds 2,112 um2, so with
+the taps the outline is 239.76 um by 287.82 um (aspect 1.2005) at 61.9% utilization. The stacked
+macros are 2 um (region tables) and 6 um (buffer banks) apart, with the gaps blocked, and the gap
+between the rows is 18.2 um. The macros sit with their pins on the M4 tracks, because the region
+tables have a pin on every track. The clock, reset and scan pins stay in the ingress and east
+strips of the south edge, clear of the row channels, and every north and south pin keeps clear of
+the M5 strap pairs, whose via stacks reach the edge rails.
+
 Macros are placed only in R0, MY, MX or R180, on the manufacturing grid, either flush with a core edge
 or with channels of at least 14 um so that every row gets taps. The scripts find the macros by master
 name and place them by these rules, not by fixed coordinates.
@@ -406,7 +414,10 @@ at (20 um, 20 um), with VDD and VSS alternating in a checkerboard. Every bump co
 both rails. A VDD strap and a VSS strap on M7 run as a pair about 2 um either side of each bump
 column's centre, inside the bump, and each bump feeds its own rail's strap at one point. Each rail
 thus has one M7 strap every 40 um, fed every 80 um along it, and the strap width is sized for that
-span. A core 231 um wide holds six bump columns.
+span. A core 240 um wide holds six bump columns. A second set of M7 pairs runs halfway between the
+bump columns without feed points of its own, because the grids of two bank columns that no fed pair
+crossed were otherwise cut off from the rest. The buffer banks have their own M6 straps at three
+times the core pitch, since M6 is the only horizontal layer that crosses them.
 
 The limit is a static drop of 3% of the supply on each rail at the typical corner (21 mV at 0.70 V).
 The SRAMs are taken at the powers in the memories table (27.2 mW together), and the logic at the
@@ -423,7 +434,12 @@ of the tree's mean arrival (48 ps on ``core_clk``), so no useful skew is spent o
 
 Scan uses mux-D flops in 32 chains of about equal length. The kit's scan flops have only a QN
 output, so the chains invert. No chain mixes the two clock domains or ends on the first stage of a
-synchronizer. The chains are stitched by location after the first global placement.
+synchronizer. The chains are stitched by location after the first global placement, chain *i*
+from ``scan_in[i]`` to ``scan_out[i]``: 31 chains of 919 or 920 ``core_clk`` flops and one of 470
+``cfg_clk`` flops. Once the clock tree is built, each chain is reordered so that it runs through all
+flops of one leaf clock net before the next. It keeps its flops and its ends. A shift path between
+two leaf clusters carries the derate of the diverging branches and missed hold by a few ps, and the
+reorder cut the hold cells after the tree from 20,394 to about 8,000.
 
 Budgets
 -------
