@@ -187,6 +187,31 @@ read_sdc $env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# cfg_clk tree lengthened to the core_clk tree
+# The two clocks have aligned edges at the pins, and shift mode drives one
+# clock onto both, but the cfg_clk tree has a tenth of the sinks and came
+# out about 100 ps shorter, which broke hold at the cfg_ outputs in shift
+# mode. Buffers go in at its root until the mean arrivals meet.
+set cfg_root_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+set balance_buffers 0
+while {$balance_buffers < 12} {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+  if {$gap < $clock_balance_tolerance} {
+    break
+  }
+  incr balance_buffers
+  insert_buffer -net [$cfg_root_net getName] -buffer_cell $clock_balance_buffer \
+    -buffer_name cfg_clk_balance_$balance_buffers -net_name cfg_clk_balance_$balance_buffers
+  estimate_parasitics -placement
+}
+puts [format "cfg_clk tree: %d balance buffers, mean arrival %.1f ps against %.1f ps for core_clk" \
+  $balance_buffers [mean_clock_arrival cfg_clk slow] [mean_clock_arrival core_clk slow]]
+
+# port budgets against the balanced trees
+read_sdc $env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
 set report [file join $report_dir 5_cts_clock.rpt]
 report_clock_skew > $report
 report_clock_latency >> $report

@@ -71,6 +71,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_sink_cluster_size 20
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10
 
 # routing
 set global_route_adjustment 0.25
