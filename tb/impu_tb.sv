@@ -177,6 +177,7 @@ module impu_tb;
   int rx_data_credits [3];
   bit rx_seen_active;
   int rx_gap_percent;
+  int rx_beat_gap_percent;
   bit trace;
 
   // bridge side (egress)
@@ -464,6 +465,8 @@ module impu_tb;
       end
     end
     if (!data_used && rx_current != null) begin
+      // gaps inside a TLP leave the header channel free
+      if (rx_beat_gap_percent > 0 && $urandom_range(99) < rx_beat_gap_percent) return;
       put_beat(rx_current, rx_next_beat);
       rx_next_beat++;
       if (rx_next_beat == rx_current.info.beats) rx_current = null;
@@ -1112,6 +1115,7 @@ module impu_tb;
     rx_seen_active = 0;
     tx_seen_active = 0;
     rx_gap_percent = 0;
+    rx_beat_gap_percent = 0;
     tx_headers_out = 0;
     tx_abort_out = 0;
     record_departures = 0;
@@ -1452,6 +1456,112 @@ module impu_tb;
     wait_drained();
     check_log("R5 back-to-back contexts");
     reg_expect(ADDRESS_FAULT_LOST, 32'h0);
+
+    unsupported_with_data(good);
+    inverted_regions();
+    reg_expect(ADDRESS_FAULT_LOST, 32'h0);
+  endtask
+
+  // unsupported kinds that carry data
+
+  task automatic send_kind(logic [15:0] requester, logic [2:0] format, logic [4:0] kind_type, int length);
+    tlp_entry item;
+    logic [127:0] header;
+    item = request(KIND_WRITE, requester, page_address(28'h160), length);
+    header = item.info.header;
+    header[31:29] = format;
+    header[28:24] = kind_type;
+    send(impu_codec::make_tlp(header));
+  endtask
+
+  task automatic unsupported_with_data(logic [15:0] requester);
+    logic [4:0] types [$];
+    logic [2:0] formats [$];
+    types = '{5'b00100, 5'b00101, 5'b00110, 5'b00111, 5'b00001, 5'b00010, 5'b00011, 5'b01000, 5'b01001, 5'b01011, 5'b01111, 5'b11011, 5'b11100};
+    formats = '{3'b010, 3'b011};
+
+    // each followed by a passing write and read, so a leaked beat shows
+    foreach (types[t]) begin
+      foreach (formats[f]) begin
+        send_kind(requester, formats[f], types[t], 1 + 16 * ((t + f) % 4) + t);
+        send(request(KIND_WRITE, requester, page_address(28'h151), 17 + 16 * (t % 3)));
+        send(request(KIND_READ, requester, page_address(28'h152), 1));
+      end
+    end
+
+    // completion and memory types with formats the block does not handle
+    send_kind(requester, 3'b011, 5'b01010, 20);
+    send_kind(requester, 3'b110, 5'b00000, 16);
+    send_kind(requester, 3'b111, 5'b01100, 2);
+    send_kind(requester, 3'b100, 5'b00000, 1);
+
+    // a configuration write of 64 beats, then back-to-back ones of a beat each
+    send_kind(requester, 3'b010, 5'b00100, 0);
+    send(request(KIND_WRITE, requester, page_address(28'h153), 64));
+    for (int i = 0; i < 8; i++) send_kind(requester, 3'b010 | 3'(i % 2), 5'b00100 | 5'(i % 2), 1);
+    send(request(KIND_READ, requester, page_address(28'h154), 1));
+    wait_drained();
+    check_log("unsupported kinds with data");
+    check_credits_home();
+  endtask
+
+  // Regions whose base is one page above the limit, in all 32 slots of context 12. Every slot gets
+  // limits ending in 01, 00 and 10, then a round where the carry into base runs through more bits.
+  task automatic inverted_regions();
+    logic [15:0] owner;
+    int limits [32];
+    owner = requester_id(6, 3, 2);
+    set_stream(owner, 1, 12);
+    for (int round = 0; round < 4; round++) begin
+      for (int r = 0; r < 32; r++) begin
+        int low;
+        case (round)
+          0: low = 1;
+          1: low = 0;
+          2: low = 2;
+          default: low = (r < 16) ? r : (1 << (r - 15)) - 1;
+        endcase
+        limits[r] = 28'h10_0000 + 28'h1_0000 * r + 28'h4000 + 4 * round + low;
+      end
+      if (round == 3) begin
+        limits[30] = 28'h7FF_FFFF;
+        limits[31] = 28'hFFF_FFFE;
+      end
+      for (int group = 0; group < 8; group++) begin
+        for (int e = 0; e < 4; e++) stage(e, limits[4 * group + e] + 1, limits[4 * group + e], 1, 1);
+        commit(12, group, 4'hF);
+      end
+      cycles(10);
+
+      // base page, limit page and across both
+      for (int r = 0; r < 32; r++) begin
+        int limit;
+        int base;
+        limit = limits[r];
+        base = limit + 1;
+        send(request(((r + round) % 2 == 0) ? KIND_READ : KIND_WRITE, owner, page_address(base), 16));
+        send(request(((r + round) % 2 == 0) ? KIND_WRITE : KIND_READ, owner, page_address(limit, 12'hF00), 16));
+        case ((r + round) % 3)
+          0: send(request(KIND_READ, owner, page_address(limit, 12'hFC0), 32));
+          1: send(request(KIND_WRITE, owner, page_address(limit, 12'hFC0), 32));
+          default: send(request(KIND_ATOMIC, owner, page_address(limit, 12'hFFC), 2));
+        endcase
+      end
+      wait_drained();
+      check_log($sformatf("inverted regions, round %0d", round));
+    end
+
+    // inverted slots beside a normal region, which must still pass
+    set_region(12, 0, 28'h80_0000, 28'h80_00FF, 1, 1);
+    cycles(10);
+    for (int r = 1; r < 32; r += 5) begin
+      send(request(KIND_READ, owner, page_address(28'h80_0010), 4));
+      send(request(KIND_READ, owner, page_address(limits[r], 12'hFF0), 8));
+      send(request(KIND_WRITE, owner, page_address(28'h80_0020), 48));
+      send(request(KIND_WRITE, owner, page_address(limits[r] + 1), 48));
+    end
+    wait_drained();
+    check_log("inverted regions beside a normal one");
   endtask
 
   // ordering under stalled tx credits
@@ -1468,10 +1578,38 @@ module impu_tb;
     end
   endtask
 
+  // Posted writes of 3 to 8 beats and of 64, each followed by 0 to 8 headers without data that
+  // go out beside its beats, then a one-beat write.
+  task automatic multi_beat_writes();
+    int sizes [7];
+    sizes = '{3, 4, 5, 6, 7, 8, 64};
+    for (int pass = 0; pass < 3; pass++) begin
+      rx_beat_gap_percent = (pass == 0) ? 0 : 20 * pass;
+      foreach (sizes[s]) begin
+        for (int companions = 0; companions <= 8 && companions < sizes[s] + 2; companions++) begin
+          int length;
+          length = (sizes[s] == 64) ? 0 : 16 * sizes[s] - ((companions + pass) % 16);
+          send(request(KIND_WRITE, main_requester, page_address(500 + s, 64 * companions), length));
+          for (int k = 0; k < companions; k++) begin
+            if (k % 3 == 2) send(completion(0, 0));
+            else send(request(KIND_READ, main_requester, page_address(600 + k), 1 + 4 * k));
+          end
+          if (companions % 3 == 1) send(request(KIND_WRITE, main_requester, page_address(28'h10_0000 + s), 16 * sizes[s] - 3));
+          send(request(KIND_WRITE, main_requester, page_address(700 + s, 4 * companions), 1 + companions));
+        end
+      end
+      wait_drained();
+      check_credits_home();
+    end
+    rx_beat_gap_percent = 0;
+    check_log("multi-beat writes");
+  endtask
+
   task automatic test_ordering();
     int count;
     program_basic();
     cycles(40);
+    multi_beat_writes();
 
     // posted writes pass stalled non-posted requests and completions
     tx_grant_stall[CLASS_NONPOSTED] = 1;
