@@ -33,8 +33,21 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan_edge [at_mean_arrival scan_clk]
 
-# every port
-set inputs [all_inputs -no_clocks]
+# resets
+# The chip asserts both resets asynchronously in every mode, and each
+# passes its two-flop synchronizer, so as in functional mode the path to
+# the first stage is bounded to one core period and has no hold check.
+set reset_inputs [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay 952 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# every other port
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {core_rst_n cfg_rst_n}} {
+    lappend inputs $port
+  }
+}
 set_input_delay {*}$scan_edge -max 3000 $inputs
 set_input_delay {*}$scan_edge -min 0 $inputs
 set_output_delay {*}$scan_edge -max 3000 [all_outputs]

@@ -42,7 +42,7 @@ if {[info exists eco_repair_hook_options]} {
 # The extraction is written out and read back for each corner, so both
 # corners time the same wires.
 proc extract_routes {spef} {
-  extract_parasitics
+  extract_parasitics -ext_model_file $::extraction_rules
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef

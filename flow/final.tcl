@@ -60,7 +60,7 @@ write_verilog [file join $final_dir impu.v]
 # at the typical one, in functional mode.
 # Extraction refuses a layout with shorts, and the report then falls back
 # on the global routes, with no SPEF written.
-if {[catch {extract_parasitics} message]} {
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
   puts "timing on global routes, no SPEF: $message"
   estimate_parasitics -global_routing
 } else {

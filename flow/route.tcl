@@ -107,7 +107,7 @@ write_verilog [file join $build_dir 6_route.v]
 # timing on the routes
 # Extraction refuses a layout with shorts, which the ECO stage clears, so
 # the report then falls back on the global routes.
-if {[catch {extract_parasitics} message]} {
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
   puts "timing on global routes: $message"
   estimate_parasitics -global_routing
 }

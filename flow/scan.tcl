@@ -382,7 +382,9 @@ proc reorder_chains_by_leaf {block} {
     lappend order $last
 
     # old shift wiring out, then the new order in
-    set input_net [[$block findBTerm $port] getNet]
+    # The chain starts from the net that fed its first flop, which is the
+    # port buffer's output, not the port itself.
+    set input_net [[[lindex $members 0] findITerm SI] getNet]
     foreach flop $order {
       [$flop findITerm SI] disconnect
     }

@@ -23,6 +23,11 @@ set_layer_rc -via V6 -resistance 8.20E-03
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
 set_wire_rc -clock -layer M5
 
+# Routed wires are extracted with the kit's pattern rules, as sign-off
+# extracts them; without a rules file the estimate of the layers' heights
+# left hold 6 ps better than sign-off found it.
+set extraction_rules [file join $env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
+
 # routing layers, for set_routing_layers once the tracks exist
 set signal_layers M2-M7
 set clock_layers M4-M7
