@@ -145,7 +145,7 @@ signoff: final check targets landing scan-shift reset-xcheck
 # the project's checks, the flow through routing and equivalence of the
 # final netlist with the RTL
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD_ROOT)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_ROOT)/signoff/ci_function
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def -j 4 --out $(BUILD_ROOT)/signoff/ci_early
 	$(MAKE) check

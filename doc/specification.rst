@@ -20,7 +20,9 @@ Everything seen at the pins and registers is specified in *IMPU interface*, and 
 the units in *IMPU microarchitecture*. This page gives the plan behind them: the pipeline, the
 memories, the floorplan, the power and clock structure, the budgets and the verification.
 
-RTL freeze: not yet declared.
+RTL freeze: commit 88ca92e. The first whole sign-off run called for no RTL change, and the bench
+covers at least 90% of the RTL's lines and branches. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Clocks and modes
 ----------------
