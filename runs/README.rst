@@ -79,7 +79,7 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 3
      -
      - `Global routing and the edge pins <04_routing.rst>`_
-   * - routed, ECO, GDS
+   * - routed, ECO, GDS (flow extraction without rules)
      - c9393c2
      - GDS
      - -0.1
@@ -89,6 +89,17 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 18,781
      - `Global routing and the edge pins <04_routing.rst>`_
+
+   * - first sign-off run, stopped in DRC
+     - a4449a0
+     - sign-off
+     - +27.6
+     -
+     - -85.8 (shift), -4.7 (func)
+     - 0
+     -
+     -
+     - `First sign-off run <05_first_signoff.rst>`_
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the DEF of the run in the last row.
