@@ -526,7 +526,7 @@ module impu_tb;
     if (!cfg_clk && cycle >= 6) watch_axi();
   end
 
-  // cycle helpers
+  // cycle tasks
 
   task automatic cycles(int count);
     repeat (count) @(negedge core_clk);
@@ -958,7 +958,7 @@ module impu_tb;
     reg_write(ADDRESS_CTRL, {31'd0, on});
   endtask
 
-  // traffic helpers
+  // traffic tasks
 
   function automatic tlp_entry request(int kind, logic [15:0] requester, logic [63:0] address, int length);
     return impu_codec::make_tlp(impu_codec::make_request(kind, requester, address, length, 8'($urandom())));
