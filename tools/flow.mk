@@ -78,6 +78,7 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  echo "constants: {scan_en: 0}"; \
 	  echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
 	  echo "reset_cycles: 8"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  echo "hints: ['inputs/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: report.json"; \
