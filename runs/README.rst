@@ -101,5 +101,16 @@ macros and is read after placement, or after the clock tree and its repair in th
      -
      - `First sign-off run <05_first_signoff.rst>`_
 
+   * - second sign-off run
+     - 28fa136
+     - sign-off
+     - +30.7
+     -
+     - +4.6
+     - 0
+     - 0
+     - 19,066
+     - `Second sign-off run <06_second_signoff.rst>`_
+
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the DEF of the run in the last row.
