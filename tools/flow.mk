@@ -37,6 +37,10 @@ $(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
 $(BUILD_DIR)/final/$(DESIGN_TOP).def: $(HASH_DIR)/final
 	$(LAYOUT) -log $(LOG_DIR)/7_final.log flow/final.tcl
 
+# hand-off views, one session a corner
+$(BUILD_DIR)/handoff/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl
+	CORNER=$* $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*.log flow/handoff.tcl
+
 # Converts a checkpoint to DEF for the open tools, which can't read its
 # database (make BUILD_DIR/NAME.def from NAME.odb).
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
