@@ -22,7 +22,7 @@ STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
 
-.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing scan-shift reset-xcheck signoff ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing scan-shift reset-xcheck handoff signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -120,6 +120,13 @@ check: $(BUILD_DIR)/4_place.def
 	@grep "^FAIL  pins on their planned edges" $(BUILD_DIR)/misplaced_pin/check.log \
 	  || { echo "check: the floorplan check failed the moved pin for another reason"; tail -5 $(BUILD_DIR)/misplaced_pin/check.log; exit 1; }
 
+# hand-off to the top level: GDS, abstract, timing models, netlist,
+# parasitics, constraints and pin order
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+handoff: $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP)_,slow.lib typical.lib fast.lib)
+	cp $(BUILD_DIR)/final/$(DESIGN_TOP).gds $(BUILD_DIR)/final/$(DESIGN_TOP).v $(BUILD_DIR)/final/$(DESIGN_TOP).spef $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
+
 # targets that the sign-off command does not measure
 targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	DEF=$(BUILD_DIR)/2_floorplan.def OUTLINE=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
@@ -138,7 +145,7 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	@rm -f $(BUILD_DIR)/upper_metal.gds
 
 # Sign-off rebuilds every stage to the final layout, then runs every check.
-signoff: final check targets landing scan-shift reset-xcheck
+signoff: final check targets landing scan-shift reset-xcheck handoff
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 # landing checks: the function checks, early sign-off on the placed layout,
