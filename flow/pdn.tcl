@@ -20,7 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell rails and straps
 # Bumps sit on a 40 um grid from (20, 20) um, VDD and VSS alternating in a
 # checkerboard, so each bump column carries both nets. Its VDD and VSS M7
-# straps run as a pair 2 um either side of the column's centre.
+# straps run as a pair 2 um either side of the column's centre. Three more
+# pairs run between the columns, every 10 um, without feed points: with a
+# pair only every 20 um, the grids of the row channels and of some bank
+# columns reached M7 only through 170 um of M5 and dropped over 200 mV.
+# Every channel and bank column is now crossed by a pair.
 set bump_pitch 40.0
 set bump_first 20.0
 set pair_offset 2.0
@@ -32,17 +36,9 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {2 * $pair_offset - $m7_width}] \
-  -pitch $bump_pitch \
+  -pitch [expr {$bump_pitch / 4}] \
   -offset [expr {$bump_first - $pair_offset}]
 
-# A bank column that no bump pair crosses kept its own M5 and M6 grid as an
-# island (data 2 and 3, the check banks), so a second set of pairs runs
-# halfway between the bump columns. They carry current sideways from the
-# fed pairs and take no feed point of their own.
-add_pdn_stripe -grid core -layer M7 -width $m7_width \
-  -spacing [expr {2 * $pair_offset - $m7_width}] \
-  -pitch $bump_pitch \
-  -offset [expr {$bump_first + $bump_pitch / 2 - $pair_offset}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
