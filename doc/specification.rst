@@ -561,6 +561,9 @@ Mixed traffic does not serve the rate: a correct design gives less than one requ
 Results
 -------
 
+The figures come from the bench in sign-off's second whole run and from that run itself (layout of
+commit 28fa136; see the runs folder for each run).
+
 .. list-table::
    :header-rows: 1
 
@@ -570,35 +573,35 @@ Results
      - from
    * - request rate at the built ``LANES``
      - ``LANES/32`` a cycle (100%)
-     - to be measured
+     - 100% at 8 lanes
      - workload run
    * - payload rate
      - 512 bits a cycle at 32 lanes
-     - to be measured
+     - 128 bits a cycle at 8 lanes (one 64-byte write every four cycles)
      - workload run
-   * - latency at 32 lanes
-     - at most 14 cycles
-     - to be measured
+   * - latency
+     - at most 14 cycles at 32 lanes
+     - 13 cycles at 8 lanes
      - latency run
    * - cell count and ``LANES``
      - nearest 78,000
-     - to be measured
+     - 83,435 at 8 lanes (88,316 at 16, 96,972 at 32), so ``LANES`` is 8
      - first synthesis
    * - macro gap
      - at least 5 um
-     - to be measured
+     - 18.2 um
      - floorplan run and check
    * - static IR drop, each rail (estimate)
      - at most 3%
-     - to be measured
-     - IR-drop run
+     - 30.5% VDD, 31.6% VSS, open
+     - sign-off
    * - SLVT share
      - at most 28%
-     - to be measured
-     - routed design
+     - 2.2%
+     - target check on the final layout
    * - setup and hold, both modes, slow and fast corners
      - no violation
-     - to be measured
+     - setup +30.7 ps, hold +4.6 ps at worst
      - sign-off
 
 Figures that rest on the SRAM models are estimates, because their Liberty is typical only and is
