@@ -210,6 +210,13 @@ puts [format "cfg_clk tree: %d balance buffers, mean arrival %.1f ps against %.1
 # port budgets against the balanced trees
 read_sdc $env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+
+# Shift mode times the cfg_ inputs against the mean arrival of both trees,
+# which at the fast corner lies a few ps before the cfg_clk tree's own, and
+# sign-off found their hold 14 ps short there. The repair here guards their
+# hold by 20 ps more than the functional budget asks.
+set cfg_hold_inputs [get_ports -filter "direction == input" {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rready}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -20 $cfg_hold_inputs
 estimate_parasitics -placement
 
 set report [file join $report_dir 5_cts_clock.rpt]
