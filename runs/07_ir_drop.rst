@@ -7,7 +7,7 @@ sign-off command counts as their Liberty power plus the limit file's estimates).
 
 The first cause was found in the drop map: with an M7 pair every 20 um, the first and third row
 channels and some bank columns had no pair above them, so their cells reached M7 only through up to
-170 um of 0.12 um M5 straps. Pairs every 10 um (commit of this record's run) put a pair over every
+170 um of 0.12 um M5 straps. Pairs every 10 um (commit b901dc9) put a pair over every
 channel and bank column. The same check on a trial build of that grid (``signoff run ... --only
 ir`` on a copy of the configuration pointing at the trial build):
 

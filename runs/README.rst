@@ -112,5 +112,16 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 19,066
      - `Second sign-off run <06_second_signoff.rst>`_
 
+   * - IR trial, M7 pairs every 10 um
+     - b901dc9
+     - sign-off ``ir`` alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - `IR drop <07_ir_drop.rst>`_
+
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the DEF of the run in the last row.
