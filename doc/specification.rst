@@ -561,8 +561,8 @@ Mixed traffic does not serve the rate: a correct design gives less than one requ
 Results
 -------
 
-The figures come from the bench in sign-off's second whole run and from that run itself (layout of
-commit 28fa136; see the runs folder for each run).
+The figures come from the bench in sign-off's third whole run and from that run itself (layout of
+commit b901dc9; see the runs folder for each run).
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +593,7 @@ commit 28fa136; see the runs folder for each run).
      - floorplan run and check
    * - static IR drop, each rail (estimate)
      - at most 3%
-     - 30.5% VDD, 31.6% VSS, open
+     - 25.6% VDD, 26.3% VSS, open
      - sign-off
    * - SLVT share
      - at most 28%
@@ -601,7 +601,8 @@ commit 28fa136; see the runs folder for each run).
      - target check on the final layout
    * - setup and hold, both modes, slow and fast corners
      - no violation
-     - setup +30.7 ps, hold +4.6 ps at worst
+     - setup +35.3 ps; hold +4.5 ps in functional mode, -13.9 ps in shift mode at the ``cfg_``
+       inputs (open, repaired in the flow since)
      - sign-off
 
 Figures that rest on the SRAM models are estimates, because their Liberty is typical only and is

@@ -123,5 +123,18 @@ macros and is read after placement, or after the clock tree and its repair in th
      -
      - `IR drop <07_ir_drop.rst>`_
 
+   * - third sign-off run
+     - b901dc9
+     - sign-off
+     - +35.3
+     -
+     - -13.9 (shift FF)
+     - 0
+     - 0
+     - 18,960
+     - `Third sign-off run <08_third_signoff.rst>`_
+
+``signoff.csv`` holds the figures of the third sign-off run, written by ``signoff run --record``.
+
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the DEF of the run in the last row.
