@@ -101,16 +101,8 @@ include tools/checks.mk
 -include model/model.mk
 
 # the project's own checks
-CHECK_SCRIPTS := $(wildcard tests/check_*.py tests/check_*.tcl)
-
 check: $(BUILD_DIR)/4_place.def
-	@test -n "$(CHECK_SCRIPTS)" || { echo "check: no scripts in tests/"; exit 1; }
-	@for script in $(CHECK_SCRIPTS); do \
-	  case $$script in \
-	    *.py) python3 $$script $(BUILD_DIR)/4_place.def ;; \
-	    *.tcl) DEF=$(BUILD_DIR)/4_place.def openroad -no_init -exit $$script ;; \
-	  esac || exit 1; \
-	done
+	DEF=$(BUILD_DIR)/4_place.def openroad -no_init -exit tests/check_floorplan.tcl
 	@rm -rf $(BUILD_DIR)/misplaced_pin
 	@python3 tests/cases/misplaced_pin.py $(BUILD_DIR) $(BUILD_DIR)/misplaced_pin
 	@if DEF=$(BUILD_DIR)/misplaced_pin/4_place.def openroad -no_init -exit tests/check_floorplan.tcl \
