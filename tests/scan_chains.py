@@ -8,8 +8,8 @@ STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^(){}\s]+)\s*\)")
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN"}
-BUFFERS = ("BUF", "HB")
-INVERTERS = ("INV",)
+BUFFERS = ("BUF", "HB", "CKBUF")
+INVERTERS = ("INV", "CKINV")
 SCAN_FLOPS = ("SDFH",)
 
 
