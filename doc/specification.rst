@@ -413,18 +413,26 @@ straps.
 
 Supply enters at the package bumps on a 40 um grid aligned with the block's origin, the first bump
 at (20 um, 20 um), with VDD and VSS alternating in a checkerboard. Every bump column therefore carries
-both rails. A VDD strap and a VSS strap on M7 run as a pair about 2 um either side of each bump
-column's centre, inside the bump, and each bump feeds its own rail's strap at one point. Each rail
-thus has one M7 strap every 40 um, fed every 80 um along it, and the strap width is sized for that
-span. A core 240 um wide holds six bump columns. A second set of M7 pairs runs halfway between the
-bump columns without feed points of its own, because the grids of two bank columns that no fed pair
-crossed were otherwise cut off from the rest. The buffer banks have their own M6 straps at three
-times the core pitch, since M6 is the only horizontal layer that crosses them.
+both rails. A VDD strap and a VSS strap on M7 run about 2 um either side of each bump column's
+centre, inside the bump. The deck allows no M6 or M7 wire wider than 0.64 um, so each of these
+straps is a bundle of five 0.544 um wires on a 0.8 um pitch, 3.7 um across, and a bump's pad lands
+on every wire of its own rail's strap along the bump's centre line. Each rail thus has one fed
+strap every 40 um, fed every 80 um along it. Pairs of three-wire bundles run between the bump
+columns every 10 um without feed points of their own. A core 240 um wide holds six bump columns.
+
+One mesh covers the cells and the SRAMs alike: M5 straps of 0.408 um and M6 straps of 0.416 um, each
+in VDD and VSS pairs every 5.4 um, under the M7 bundles. The first grid gave the buffer banks their
+own M6 straps at three times the core pitch, because M6 is the only horizontal layer that crosses
+them. Their M6 then stopped at the banks' halos, so the row channel between the first two bank
+columns reached M7 only beyond the banks' ends, and it dropped up to 180 mV.
 
 The limit is a static drop of 3% of the supply on each rail at the typical corner (21 mV at 0.70 V).
 The SRAMs are taken at the powers in the memories table (27.2 mW together), and the logic at the
-power from the workload run's activity. The M6 and M7 strap widths are chosen from the first IR-drop
-run, because those layers also carry the 576-bit east-west path and the SRAM pin escapes.
+power from the workload run's activity. Sign-off adds the SRAM estimates to the models' own Liberty
+power (2.96 mW each), so it counts 87 mW in the SRAMs and about 139 mW in all, and the grid is sized
+for that total. The widths came from drop runs of candidate grids under the routed cells. M6 stays
+at 0.416 um, under the 0.544 um that the deck would allow, because it also carries the 576-bit
+east-west path across the bank columns.
 
 Clock tree and scan
 -------------------

@@ -347,10 +347,11 @@ set excluded [list -exclude [format "bottom:%.3f-%.3f" $south_row_start $south_r
 # The M5 straps reach the rails at the top and bottom core edges through
 # via stacks with M3 pads, which an M3 pin beside them would touch, so the
 # north and south pins keep clear of every strap pair.
+# The grid's offset is the centre of the pair's first strap.
 set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
 for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pitch}]} {
-  set from [expr {max(0.0, $x - 0.2)}]
-  set to [expr {min($core_width, $x + $strap_pair + 0.2)}]
+  set from [expr {max(0.0, $x - $m5_strap_width / 2 - 0.2)}]
+  set to [expr {min($core_width, $x - $m5_strap_width / 2 + $strap_pair + 0.2)}]
   foreach edge {top bottom} {
     lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $from $to]
   }

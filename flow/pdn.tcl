@@ -1,4 +1,4 @@
-# Power grid: rails, straps and the M7 pairs under the bumps
+# Power grid: rails, straps and the M7 bundles under the bumps
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $env(BUILD_DIR)
@@ -19,25 +19,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails and straps
 # Bumps sit on a 40 um grid from (20, 20) um, VDD and VSS alternating in a
-# checkerboard, so each bump column carries both nets. Its VDD and VSS M7
-# straps run as a pair 2 um either side of the column's centre. Three more
-# pairs run between the columns, every 10 um, without feed points: with a
-# pair only every 20 um, the grids of the row channels and of some bank
-# columns reached M7 only through 170 um of M5 and dropped over 200 mV.
-# Every channel and bank column is now crossed by a pair.
+# checkerboard, so each bump column carries both nets. The deck allows M6
+# and M7 wires of at most 0.64 um, so each strap is a bundle of 0.544 um
+# wires on a 0.8 um pitch. Under each bump column a five-wire VSS strap runs
+# 2 um west of the centre and a five-wire VDD strap 2 um east, and a bump
+# lands on every wire of its own net's strap. Three-wire pairs run between
+# the columns every 10 um. One M6 and M7 mesh covers the cells and the
+# SRAMs alike: a separate grid over the buffer banks left the row channel
+# between them tied to M7 only at the banks' far ends (over 200 mV of drop).
 set bump_pitch 40.0
 set bump_first 20.0
 set pair_offset 2.0
-set m7_width 0.544
+set wire_width 0.544
+set wire_pitch 0.8
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width \
-  -spacing [expr {2 * $pair_offset - $m7_width}] \
-  -pitch [expr {$bump_pitch / 4}] \
-  -offset [expr {$bump_first - $pair_offset}]
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 bundles, by their distance from the bump column and their wire count
+foreach {distance wires} {0 5 10 3 20 3 30 3} {
+  for {set wire 0} {$wire < $wires} {incr wire} {
+    set shift [expr {($wire - ($wires - 1) / 2.0) * $wire_pitch}]
+    set ground_x [expr {$bump_first + $distance - $pair_offset - $shift}]
+    set power_x [expr {$bump_first + $distance + $pair_offset + $shift}]
+    add_pdn_stripe -grid core -layer M7 -width $wire_width -pitch $bump_pitch -offset $ground_x -nets VSS
+    add_pdn_stripe -grid core -layer M7 -width $wire_width -pitch $bump_pitch -offset $power_x -nets VDD
+  }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -46,17 +56,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The generated V6 arrays stand closer than the via spacing rule allows,
 # so the cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-
-# buffer banks
-# The east-west data crosses the bank columns on M6 alone, so the banks
-# get their own grid with M6 straps at three times the core pitch. They
-# draw 1.5 mW each over 1,400 um2, about 1 uW/um2.
-define_pdn_grid -name buffer -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid buffer -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid buffer -layer M6 -width 0.288 -spacing 0.096 -pitch 16.2 -offset 0.513
-add_pdn_connect -grid buffer -layers {M4 M5}
-add_pdn_connect -grid buffer -layers {M5 M6}
-add_pdn_connect -grid buffer -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
 # Their supply pins are horizontal M4 bars; the core's M5 straps cross them.

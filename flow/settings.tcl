@@ -50,10 +50,10 @@ set fill_cells {
 }
 
 # M5 straps over the cells, shared by the grid and the pin placement
-set m5_strap_width 0.12
+set m5_strap_width 0.408
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
-set m5_strap_offset 0.3
+set m5_strap_offset 1.2
 
 # floorplan
 set core_utilization 0.62

@@ -8,7 +8,7 @@ import sys
 BUMP_PITCH = 40.0
 FIRST_BUMP = 20.0
 STRAP_LAYER = "M7"
-# a bump covers its column's strap pair, which runs 2 um either side of the centre
+# a bump covers its column's two straps, whose wires lie within 4 um of the centre
 STRAP_REACH = 4.0
 
 
@@ -39,10 +39,11 @@ def read_def(path):
 
 
 def feed_points(die, straps, power, ground):
-    """One point a bump, on its own net's strap in the bump's column.
+    """Feed points of each bump, one on each wire of its own net's strap in the bump's column.
 
     Bumps alternate between the nets in a checkerboard, with power at the
-    first bump."""
+    first bump. A strap is a bundle of wires, because the deck limits the
+    wire width, and the bump's pad lands on all of them along its centre line."""
     left, bottom, right, top = die
     points = {power: [], ground: []}
     column = 0
@@ -56,8 +57,8 @@ def feed_points(die, straps, power, ground):
                           if abs(x - centre_x) <= STRAP_REACH and low <= y <= high]
             if not candidates:
                 sys.exit(f"bumps: no {STRAP_LAYER} strap of {net} under the bump at ({centre_x:.1f}, {y:.1f}) um")
-            x = min(candidates, key=lambda strap: abs(strap - centre_x))
-            points[net].append((x, y))
+            for x in sorted(candidates):
+                points[net].append((x, y))
             row += 1
         column += 1
     return points
