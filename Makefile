@@ -22,7 +22,7 @@ STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
 
-.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing scan-shift reset-xcheck handoff signoff ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing bump-sources scan-shift reset-xcheck handoff signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -124,6 +124,16 @@ targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	DEF=$(BUILD_DIR)/2_floorplan.def OUTLINE=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 	DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 
+# The feed points in the sign-off configuration come from the bump map and
+# the final layout's M7 straps; this fails when the committed ones differ.
+bump-sources: $(BUILD_DIR)/final/$(DESIGN_TOP).def
+	python3 scripts/bumps.py $< -o $(BUILD_DIR)/bump_sources.toml
+	@grep '^sources\.' $(BUILD_DIR)/bump_sources.toml > $(BUILD_DIR)/bump_sources.new
+	@grep '^sources\.' signoff/impu.toml > $(BUILD_DIR)/bump_sources.old || true
+	@cmp -s $(BUILD_DIR)/bump_sources.new $(BUILD_DIR)/bump_sources.old \
+	  || { echo "bump-sources: the feed points in signoff/impu.toml differ from the layout's ($(BUILD_DIR)/bump_sources.toml)"; exit 1; }
+	@echo "bump-sources: $$(grep -o '"M7"' $(BUILD_DIR)/bump_sources.new | wc -l) feed points match signoff/impu.toml"
+
 # landing check of the routed layout, and once on a layout that must fail it
 landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	python3 tests/check_landing.py $(BUILD_DIR)/reports/7_final_figures.txt signoff/pending
@@ -137,7 +147,7 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	@rm -f $(BUILD_DIR)/upper_metal.gds
 
 # Sign-off rebuilds every stage to the final layout, then runs every check.
-signoff: final check targets landing scan-shift reset-xcheck handoff
+signoff: final check targets landing bump-sources scan-shift reset-xcheck class-index-check equivalence handoff
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 # landing checks: the function checks, early sign-off on the placed layout,
@@ -149,7 +159,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def -j 4 --out $(BUILD_ROOT)/signoff/ci_early
 	$(MAKE) check
 	$(MAKE) final
-	$(MAKE) targets landing scan-shift reset-xcheck
+	$(MAKE) targets landing bump-sources scan-shift reset-xcheck class-index-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
 
 clean:
