@@ -106,8 +106,9 @@ run, model or flow run that covers it.
      - With checkerboard bumps both rails share each bump column, so one M7 strap per column cannot
        take its feed points.
      - medium
-     - A VDD and a VSS strap on M7 straddle each bump column, each fed at its own rail's bumps.
-     - IR-drop run with feed points from the bump map
+     - A VDD and a VSS strap on M7 straddle each bump column, each a bundle of five wires fed at
+       its own rail's bumps.
+     - IR-drop run with feed points from the bump map (``make bump-sources`` checks them)
    * - R15
      - A mix of writes, reads and completions cannot reach one request and 512 bits a cycle even in
        a correct design, so it cannot show the rate.

@@ -44,6 +44,54 @@ only every 16.2 um and its M5 straps are 0.12 um wide under 87 mW of SRAM power.
    29   29   32   38   45  173    0  157  156  122  141   60
    16   24   32   40    0  179    0  163  163  126   65   65
 
-Closing the 3% limit needs both: M5 straps at a closer pitch or wider over the cells, and over the
-banks a full M6 mesh with wider straps, which competes with the east-west data on M6 and was thinned
-there for routing. That work is open; the item stands in ``signoff/pending``.
+The second grid
+---------------
+
+The tile map above pointed at the buffer row, and a study of candidate grids found the cause. We
+rebuilt the grid under the routed cells of the third run's layout with each candidate, gave every
+instance the power of the third run's workload (plus the limit file's SRAM estimates), fed each
+rail at the bump points, and solved the drop with the same layer resistances that sign-off reads.
+The study is a scratch script, not part of the flow; it read 25.4% for the grid in place, against
+sign-off's 25.6%. Removing the banks' own grid alone took it to 5.8%. That grid stopped its M6 at
+the bank halos, so the row channel between the first two bank columns (x 104 to 118 um) reached
+M7 only beyond the banks' far ends, 170 um away. The worst cells of the third run sat in that channel.
+
+The deck then set the remaining choices. It allows no M6 or M7 wire over 0.64 um and no M5 wire
+over 0.48 um, so the wide straps that the first candidates tried are bundles of 0.544 um wires
+instead. With a bump feeding one wire of such a bundle, 9.4 mA leaves through 0.74 ohm/um of M7 and
+8.2 ohm V6 cuts, and the study read 3.5%. A bump's pad covers its rail's whole bundle, so it feeds
+every wire of it along its centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (study, VDD)
+     - drop
+   * - third run's grid, regenerated
+     - 25.4%
+   * - one mesh over cells and banks, same widths
+     - 5.8%
+   * - M5 0.312, M6 0.416, M7 single 0.544 pairs every 10 um
+     - 4.6%
+   * - same, five-wire bundles under the bumps and three-wire ones between, one feed point a bump
+     - 3.5%
+   * - same, each bump feeding the five wires of its bundle
+     - 2.0%
+   * - M5 0.408, M6 0.416 (committed)
+     - 1.9%
+   * - M5 0.408, M6 0.544
+     - 1.8%
+
+The committed grid (commit d9e112e) keeps M6 at 0.416 um, since M6 is the one horizontal layer
+across the bank columns. Sign-off's own ``ir`` check on a trial build of it, at 139.4 mW:
+
+::
+
+  ir/VDD.log: Worstcase IR drop: 1.44e-02 V   Percentage drop  : 2.06 %
+  ir/VSS.log: Worstcase IR drop: 1.20e-02 V   Percentage drop  : 1.72 %
+
+The routing cost shows at global routing: 691 gcell edges now run into the 25% reserve (177
+before), the tightest at the north mouth of the same row channel (112% of what detailed routing can
+fill, 0.7% of the die over 100%). Detailed routing still ends with no violation. The study left VSS
+out, because the regenerated grid lost the bottom row's VSS rail there, so VSS was first read by
+sign-off.
