@@ -50,12 +50,14 @@ proc extract_routes {spef} {
 }
 
 # misses left on the extracted routes
+# Hold counts as missed below the repair margin, because sign-off's
+# extraction read one SRAM input 2.7 ps worse than this one (fourth run).
 proc timing_misses {} {
   set misses 0
-  if {[sta::worst_slack_cmd max] < 0} {
+  if {[sta::worst_slack_cmd max] < 1e-12 * $::setup_slack_margin} {
     incr misses
   }
-  if {[sta::worst_slack_cmd min] < 0} {
+  if {[sta::worst_slack_cmd min] < 1e-12 * $::hold_slack_margin} {
     incr misses
   }
   incr misses [sta::max_slew_violation_count]
