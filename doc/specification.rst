@@ -569,8 +569,8 @@ Mixed traffic does not serve the rate: a correct design gives less than one requ
 Results
 -------
 
-The figures come from the bench in sign-off's third whole run and from that run itself (layout of
-commit b901dc9; see the runs folder for each run).
+The figures come from the bench in sign-off's fifth whole run and from that run itself (layout of
+commit 1f5ed8b; see the runs folder for each run).
 
 .. list-table::
    :header-rows: 1
@@ -601,16 +601,15 @@ commit b901dc9; see the runs folder for each run).
      - floorplan run and check
    * - static IR drop, each rail (estimate)
      - at most 3%
-     - 25.6% VDD, 26.3% VSS, open
+     - 1.91% VDD, 1.79% VSS
      - sign-off
    * - SLVT share
      - at most 28%
-     - 2.2%
+     - 6.7%
      - target check on the final layout
    * - setup and hold, both modes, slow and fast corners
      - no violation
-     - setup +35.3 ps; hold +4.5 ps in functional mode, -13.9 ps in shift mode at the ``cfg_``
-       inputs (open, repaired in the flow since)
+     - setup +30.7 ps (functional, SS) and +882.8 ps (shift); hold +2.0 ps in both modes (FF)
      - sign-off
 
 Figures that rest on the SRAM models are estimates, because their Liberty is typical only and is

@@ -134,7 +134,29 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 18,960
      - `Third sign-off run <08_third_signoff.rst>`_
 
-``signoff.csv`` holds the figures of the third sign-off run, written by ``signoff run --record``.
+   * - fourth sign-off run, one mesh and M7 bundles
+     - 137a462
+     - sign-off
+     - +29.5
+     -
+     - -0.5 (FF, one SRAM input)
+     - 0
+     - 0
+     - 19,047
+     - `Fourth and fifth sign-off runs <09_fourth_and_fifth_signoff.rst>`_
+
+   * - fifth sign-off run, ECO below the hold margin
+     - 1f5ed8b
+     - sign-off
+     - +30.7
+     -
+     - +2.0
+     - 0
+     - 0
+     - 19,151
+     - `Fourth and fifth sign-off runs <09_fourth_and_fifth_signoff.rst>`_
+
+``signoff.csv`` holds the figures of the fifth sign-off run, written by ``signoff run --record``.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the DEF of the run in the last row.
