@@ -90,12 +90,19 @@ fakeram7_128x64 = 0.8
 figure = "bench_rate_pct"
 min = 99.0
 
-# payload rate of the sustained workload
+# payload rate of the sustained workload, whose requests carry 32/LANES beats
+# or more, so that the built lane count can fill the 512-bit data path
 [[goal]]
 figure = "bench_payload_bits_per_cycle"
 min = 507.0
 
 # header in the ingress register to its first beat at the egress port, without contention
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 14
+
+# outline at 62% utilization of the frozen netlist's 42,700 um2 of cells, taps
+# and macros, with 0.2 points of utilization for the row and track grid
+[[goal]]
+figure = "die_area_um2"
+max = 69100.0
