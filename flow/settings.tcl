@@ -66,6 +66,10 @@ set setup_slack_margin 0
 # tree is built, so a margin above the estimate's error buys a buffer on
 # nearly every scan input.
 set hold_slack_margin 4
+# The ECO on the routed database repairs hold to a wider margin, because
+# sign-off's extraction read the fast corner up to 3 ps worse than ours
+# and left +2.0 ps (fifth sign-off run).
+set eco_hold_slack_margin 10
 set slew_margin 20
 set capacitance_margin 20
 
