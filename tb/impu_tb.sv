@@ -1203,18 +1203,21 @@ module impu_tb;
 
   // sustained workload and rate
 
+  // Posted writes carry 32/LANES beats, so one lookup every 32/LANES cycles fills the data path.
   task automatic run_phase(int mode, int count, output int requests_pct, output int bits_per_cycle, output int worst_completion);
     int low;
     int high;
     int span;
     int beats;
     int requests;
+    int write_beats;
+    write_beats = 32 / lanes;
     header_times.delete();
     beat_times.delete();
     latency_worst_class[CLASS_COMPLETION] = 0;
     for (int i = 0; i < count; i++) begin
       if ((mode == 1 && i % 2 == 1) || (mode == 2 && i % 8 == 7)) send(completion(16, 1));
-      else send(request(KIND_WRITE, main_requester, page_address(16 + (i % 4096), 64 * (i % 64)), 16));
+      else send(request(KIND_WRITE, main_requester, page_address(16 + (i % 4096), (64 * write_beats * i) % 4096), 16 * write_beats));
     end
     wait_drained();
     low = count / 5;
@@ -1235,7 +1238,8 @@ module impu_tb;
     requests_pct = (100 * requests * 32) / (span * lanes);
     bits_per_cycle = (512 * beats) / span;
     worst_completion = latency_worst_class[CLASS_COMPLETION];
-    $display("phase %0d: %0d requests and %0d beats in %0d cycles", mode, requests, beats, span);
+    $display("phase %0d: %0d TLPs and %0d beats in %0d cycles, %0d bits a cycle, completions up to %0d cycles",
+             mode, requests, beats, span, bits_per_cycle, worst_completion);
   endtask
 
   task automatic test_workload();
@@ -1249,27 +1253,25 @@ module impu_tb;
     int count;
     program_basic();
     cycles(40);
-    count = 1500;
-    if (lanes < 32) count = 600;
+    count = 1600 * lanes / 32;
 
-    // R15: the rate comes from 64-byte posted writes alone
+    // R15: the rate comes from posted writes alone
     run_phase(0, count, rate_posted, bits_posted, worst);
+
     // R2: posted writes alternating with one-beat completions
     run_phase(1, count, rate_mixed, bits_mixed, worst);
+
     // R1: a lone completion beat inside the posted stream
     run_phase(2, count, rate_lone, bits_lone, worst);
     check_credits_home();
 
     $display("FIGURE rate_pct %0d", rate_posted);
     $display("FIGURE payload_bits_per_cycle %0d", (bits_posted < bits_mixed) ? bits_posted : bits_mixed);
-    $display("posted with lone completions: %0d bits a cycle, completion latency up to %0d cycles", bits_lone, worst);
     if (rate_posted < 98) fail($sformatf("R15: request rate %0d%% of LANES/32", rate_posted));
-    if (lanes == 32) begin
-      if (bits_posted < 500) fail($sformatf("posted payload %0d bits a cycle", bits_posted));
-      if (bits_mixed < 500) fail($sformatf("R2: payload %0d bits a cycle with alternating completions", bits_mixed));
-      if (bits_lone < 500) fail($sformatf("R1: payload %0d bits a cycle with lone completion beats", bits_lone));
-      if (worst > 24) fail($sformatf("R1: a lone completion waited %0d cycles", worst));
-    end
+    if (bits_posted < 500) fail($sformatf("posted payload %0d bits a cycle", bits_posted));
+    if (bits_mixed < 500) fail($sformatf("R2: payload %0d bits a cycle with alternating completions", bits_mixed));
+    if (bits_lone < 500) fail($sformatf("R1: payload %0d bits a cycle with lone completion beats", bits_lone));
+    if (worst > 24) fail($sformatf("R1: a lone completion waited %0d cycles", worst));
   endtask
 
   // uncontended latency
