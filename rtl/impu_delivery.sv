@@ -312,10 +312,13 @@ module impu_delivery
   assign engine_beat = engine_busy && ready[engine_class];
 
   // Read slots: each bank reads for the class with a free register whose
-  // beats are needed first, the engine's class, then the oldest head. Round
-  // robin would read a completion's beat long before its turn and cost the
-  // posted stream a slot that it never gets back.
+  // beats are needed first, the engine's TLP while it still has unread beats
+  // in that bank, then the oldest head. Round robin would read a completion's
+  // beat long before its turn and cost the posted stream a slot that it never
+  // gets back. Serving the engine's class beyond its TLP's own beats would
+  // starve a completion queued behind a stream of multi-beat writes.
   logic [2:0][2:0] head_older;
+  logic [1:0]      engine_needs;
 
   always_comb begin
     head_older = '0;
@@ -331,6 +334,21 @@ module impu_delivery
   // same cycle, which is known only late. We decide the slot for each class
   // that might take from the bank, and for none, and select at the end.
   localparam int CHOICES = CLASSES + 1;
+
+  // The engine's beats alternate between the banks from send_bank, and its
+  // beat 0 is the next one sent. Nothing lands in a read slot, so a bank's
+  // next unread beat is beat 0 or 1, or beat 2 or 3 when its register
+  // already holds one.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_engine_needs
+    logic       first_bank;
+    logic       held;
+    logic [6:0] next_unread;
+
+    assign first_bank = send_bank[engine_class] == 1'(bank);
+    assign held = prefetch_valid[engine_class][bank];
+    assign next_unread = first_bank ? (held ? 7'd2 : 7'd0) : (held ? 7'd3 : 7'd1);
+    assign engine_needs[bank] = engine_busy && (engine_left > next_unread);
+  end
 
   logic [1:0][7:0] macro_address;
   logic [1:0]      macro_enable;
@@ -367,7 +385,7 @@ module impu_delivery
       end
 
       assign found[taker] = wanted != 3'd0;
-      assign chosen[taker] = (engine_busy && wanted[engine_class]) ? engine_class
+      assign chosen[taker] = (engine_needs[bank] && wanted[engine_class]) ? engine_class
                            : oldest_wanted[CLASS_POSTED] ? 2'(CLASS_POSTED)
                            : oldest_wanted[CLASS_NONPOSTED] ? 2'(CLASS_NONPOSTED)
                            : 2'(CLASS_COMPLETION);
