@@ -1302,7 +1302,7 @@ module impu_tb;
     end
     check_credits_home();
     $display("FIGURE latency_cycles %0d", latency_worst);
-    if (lanes == 32 && latency_worst > 14) fail($sformatf("latency %0d cycles, over 14", latency_worst));
+    if (latency_worst > 14) fail($sformatf("latency %0d cycles at %0d lanes, over 14", latency_worst, lanes));
   endtask
 
   // blocked requests of every type
