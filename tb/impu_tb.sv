@@ -178,6 +178,7 @@ module impu_tb;
   bit rx_seen_active;
   int rx_gap_percent;
   int rx_beat_gap_percent;
+  bit rx_stray_beat;
   bit trace;
 
   // bridge side (egress)
@@ -436,6 +437,11 @@ module impu_tb;
         rx_data_credits[c] = RX_DATA_CREDITS[c];
       end
     end
+    if (rx_stray_beat && send_queue.size() == 0 && rx_current == null) begin
+      rx_stray_beat = 0;
+      rx_data_valid = 1;
+      return;
+    end
     if (rx_gap_percent > 0 && $urandom_range(99) < rx_gap_percent) return;
     data_used = 0;
     if (send_queue.size() > 0) begin
@@ -500,6 +506,34 @@ module impu_tb;
     end
     if (cfg_rst_n && cfg_resetting) cfg_resetting = 0;
   endtask
+
+  // Ingress protocol monitor on the rx pins, in every run. The block quietly drops
+  // a stray beat, so we judge by the documented rules and not by what the RTL
+  // takes. A transfer is judged against rx_active in its own cycle: one in the
+  // last cycle before rx_active falls is legal, one in the cycle before it rises
+  // is not, and a TLP cut by the fall is forgotten.
+  int rx_beats_owed;
+
+  initial rx_beats_owed = 0;
+
+  always @(posedge core_clk) begin
+    header_info_t info;
+    if (rx_active !== 1'b1) begin
+      if (rx_hdr_valid === 1'b1 || rx_data_valid === 1'b1)
+        fail($sformatf("rx protocol: transfer (header %0d, beat %0d) while rx_active is 0", rx_hdr_valid, rx_data_valid));
+      rx_beats_owed = 0;
+    end else if (rx_hdr_valid === 1'b1 && rx_hdr[30]) begin
+      info = impu_codec::decode(rx_hdr);
+      if (rx_beats_owed != 0)
+        fail($sformatf("rx protocol: header with data %h sent %0d beats before the end of the TLP in progress", rx_hdr, rx_beats_owed));
+      if (rx_data_valid !== 1'b1)
+        fail($sformatf("rx protocol: header with data %h sent without its first beat", rx_hdr));
+      rx_beats_owed = info.beats - ((rx_data_valid === 1'b1) ? 1 : 0);
+    end else if (rx_data_valid === 1'b1) begin
+      if (rx_beats_owed == 0) fail("rx protocol: beat with no TLP in progress");
+      else rx_beats_owed--;
+    end
+  end
 
   always @(negedge core_clk) begin
     if (cycle > watchdog_cycles) begin
@@ -1116,6 +1150,7 @@ module impu_tb;
     tx_seen_active = 0;
     rx_gap_percent = 0;
     rx_beat_gap_percent = 0;
+    rx_stray_beat = 0;
     tx_headers_out = 0;
     tx_abort_out = 0;
     record_departures = 0;
@@ -2428,6 +2463,20 @@ module impu_tb;
     $display("random traffic: %0d TLPs out, %0d aborted, worst latency %0d cycles", tx_headers_out, tx_abort_out, latency_worst);
   endtask
 
+  // A beat with no TLP in progress breaks the ingress protocol. This case is run
+  // on its own and must fail in the protocol monitor, so it is not a bench run.
+  task automatic test_stray_beat();
+    program_basic();
+    cycles(20);
+    send(request(KIND_WRITE, main_requester, page_address(28'h40), 32));
+    wait_drained();
+    rx_stray_beat = 1;
+    cycles(4);
+    send(request(KIND_WRITE, main_requester, page_address(28'h41), 32));
+    send(request(KIND_READ, main_requester, page_address(28'h41), 1));
+    wait_drained();
+    check_credits_home();
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2446,6 +2495,7 @@ module impu_tb;
       "reset_both": test_reset_both();
       "axi": test_axi();
       "mixed": test_mixed();
+      "stray_beat": test_stray_beat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
