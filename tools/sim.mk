@@ -17,29 +17,73 @@ $(BENCH_DIR)/files.f: $(BENCH_DESIGN) FORCE
 	@printf '%s\n' $(abspath $(BENCH_SOURCES)) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# One poppy run for each plusargs entry; a run passes when its last line is BENCH PASS.
-bench: $(BENCH_DIR)/files.f
-	@$(BENCH_JSON) '"\n".join(bench["bench"]["plusargs"])' > $(BENCH_DIR)/runs.txt
+# $(call bench_runs,TOP,FOLDER,LANES,EXTRA): one poppy run of TOP for each
+# plusargs entry, logs and cache in FOLDER. A run passes when its last line is
+# BENCH PASS and, where LANES is given, the bench reports that lane count.
+define bench_runs
+	@mkdir -p $(2)/logs
+	@$(BENCH_JSON) '"\n".join(bench["bench"]["plusargs"])' > $(2)/runs.txt
 	@failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+	  log=$(2)/logs/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  poppy sim -f $(BENCH_DIR)/files.f --top impu_tb --timescale 1ns/1ps --seed $(BENCH_SEED) \
-	    --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy $$args $(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/logs/$$name.log 2>&1; \
+	  poppy sim -f $(BENCH_DIR)/files.f $(4) --top $(1) --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) --cache $(2)/poppy $$args $(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/logs/$$name.log)" = "BENCH PASS" ] \
-	     && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$$name.log; then \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	     $(if $(3),&& grep -q "^run .*: $(3) lanes" $$log); then \
 	    printf 'PASS  %-24s %6.1f s\n' "$$name" "$$seconds"; \
 	  else \
-	    printf 'FAIL  %-24s %6.1f s  (%s)\n' "$$name" "$$seconds" "$(BENCH_DIR)/logs/$$name.log"; \
-	    grep -m 5 "ERROR" $(BENCH_DIR)/logs/$$name.log; \
+	    printf 'FAIL  %-24s %6.1f s  (%s)\n' "$$name" "$$seconds" "$$log"; \
+	    grep -m 5 "ERROR\|^run .*lanes" $$log; \
 	    failed=1; \
 	  fi; \
-	  grep -h "^FIGURE" $(BENCH_DIR)/logs/$$name.log || true; \
-	done < $(BENCH_DIR)/runs.txt; \
+	  grep -h "^FIGURE\|^phase" $$log || true; \
+	done < $(2)/runs.txt; \
 	exit $$failed
+endef
+
+bench: $(BENCH_DIR)/files.f
+	$(call bench_runs,impu_tb,$(BENCH_DIR))
+
+# Every bench run at the lane counts other than the built one. The testbench
+# never overrides LANES, so a configuration sets it on the dut and is the
+# simulation's top.
+BENCH_LANES := 16 32
+
+.PHONY: bench-lanes $(addprefix bench-lanes-,$(BENCH_LANES))
+
+bench-lanes: $(addprefix bench-lanes-,$(BENCH_LANES))
+
+$(addprefix bench-lanes-,$(BENCH_LANES)): bench-lanes-%: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/lanes$*
+	@printf 'config impu_tb_lanes;\n  design impu_tb;\n  instance impu_tb.dut use #(.LANES(%s));\nendconfig\n' $* \
+	  > $(BENCH_DIR)/lanes$*/impu_tb_lanes.sv
+	@echo "bench at $* lanes"
+	$(call bench_runs,impu_tb_lanes,$(BENCH_DIR)/lanes$*,$*,$(BENCH_DIR)/lanes$*/impu_tb_lanes.sv)
+
+# The stray-beat case breaks the ingress protocol and must stop in the rx
+# protocol monitor, with no other error.
+BENCH_BAD_MESSAGE := rx protocol: beat with no TLP in progress
+
+.PHONY: bench-protocol-bad
+
+bench-protocol-bad: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/protocol_bad
+	@log=$(BENCH_DIR)/protocol_bad/stray_beat.log; \
+	poppy sim -f $(BENCH_DIR)/files.f --top impu_tb --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	  --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy +test=stray_beat $(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || ! grep -q "$(BENCH_BAD_MESSAGE)" $$log; then \
+	  echo "bench-protocol-bad: the bench passed a stray beat on the rx pins ($$log)"; exit 1; \
+	fi; \
+	if grep "^ERROR \[" $$log | grep -qv "$(BENCH_BAD_MESSAGE)"; then \
+	  echo "bench-protocol-bad: the stray-beat run failed for another reason ($$log)"; grep -m 5 "^ERROR \[" $$log; exit 1; \
+	fi; \
+	echo "stray beat: $$(grep -m 1 '$(BENCH_BAD_MESSAGE)' $$log), exit $$status, as expected"
+	@echo "bench-protocol-bad: PASS"
 
 # The reset runs again from random start states of the block's registers and memories.
 BENCH_RANDOM_RUNS := +test=reset_core +test=reset_cfg +test=reset_both
