@@ -328,7 +328,8 @@ Reference timing
 
 Latency is counted from the cycle in which a header is in the ingress register (the cycle after it
 is at the ``rx_hdr`` pins) to the cycle in which its first beat, or its header without data, is at
-the ``tx_`` pins. With 32 lanes, no contention and credits present, it is at most 14 cycles. With 32
+the ``tx_`` pins. At every supported lane count, with no contention and credits present, it is at
+most 14 cycles. With 32
 lanes the block takes one request and 512 payload bits a cycle without limit; with *L* lanes it
 takes one lookup every 32/*L* cycles.
 

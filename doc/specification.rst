@@ -179,34 +179,59 @@ The sizing parameter is ``LANES``, a parameter of ``impu``. A lookup reads ``LAN
 cycle and takes ``32/LANES`` cycles, so only values that divide the eight SRAMs evenly over whole
 cycles are supported. Any other value stops elaboration.
 
+The data path carries one 512-bit beat a cycle at every lane count, so a lane count below 32 still
+fills it when each request carries ``32/LANES`` beats or more. The workload run sends posted writes
+of exactly that size (64 bytes at 32 lanes, 256 bytes at 8). The measured columns below come from
+``make bench`` (8 lanes) and ``make bench-lanes`` (16 and 32 lanes) on the RTL of commit 43a8fa0. The
+payload rates are those of the workload's three phases: posted writes alone, posted writes
+alternating with one-beat completions, and a lone one-beat completion after every seven writes. The
+completion wait is the worst latency of those lone completions.
+
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
      - cycles per lookup
      - requests a cycle
-     - payload bits a cycle (64-byte writes)
-     - lookup latency added
+     - workload write
+     - ``rate_pct``
+     - payload bits a cycle (alone, alternating, lone)
+     - lone completion wait
+     - ``latency_cycles``
    * - 32
      - 1
      - 1
-     - 512
-     - 0
+     - 1 beat
+     - 100
+     - 512, 512, 512
+     - 13 cycles
+     - 10
    * - 16
      - 2
      - 1/2
-     - 256
-     - 1 cycle
+     - 2 beats
+     - 100
+     - 512, 512, 512
+     - 17 cycles
+     - 11
    * - 8
      - 4
      - 1/4
-     - 128
-     - 3 cycles
+     - 4 beats
+     - 100
+     - 512, 512, 512
+     - 14 cycles
+     - 13
 
 The default of ``LANES`` is the supported value whose first synthesis count is nearest 78,000
-instances, and the testbench never overrides it. The 14-cycle bound is stated at 32 lanes only. The
-sign-off command takes about 110,000 cells in one level on this machine. We expect about 95,000 at
-32 lanes once scan, the clock tree and repair are added, so a first synthesis above about 105,000
+instances, and the testbench never overrides it. For the other two counts, ``make bench-lanes``
+makes a simulation configuration that sets ``LANES`` on the block and runs all twelve bench runs
+with it, outside sign-off. The 14-cycle bound holds at every supported lane count, and the latency
+run checks it at each. The longer lookup adds one cycle at 16 lanes and three at 8, so at the built
+8 lanes only one cycle is left for register stages that placement may add on long wires.
+
+The sign-off command takes about 110,000 cells in one level on this machine. We expect about 95,000
+at 32 lanes once scan, the clock tree and repair are added, so a first synthesis above about 105,000
 cells brings the lane count down before a partition is considered.
 
 Memories
@@ -289,10 +314,15 @@ classes. The bank model showed that one prefetched beat per class loses the rate
 and completions alternating in phase, both classes want the same bank in every read slot, and a lone
 completion inside a posted stream can wait without bound. Egress therefore keeps one prefetch
 register per class and bank, and can take a beat straight from the bank output in the cycle after
-its read slot. Each bank reads first for the class of the TLP being sent and then for the oldest
-class head, because a round-robin order lost about 3% of the posted rate once verdicts took five
-cycles. Posted writes and one-beat completions that alternate one a cycle then leave at one
-beat a cycle, and a lone completion leaves at most 5 cycles after its beat enters its bank queue.
+its read slot. Each bank reads first for the TLP being sent, as long as that TLP still has an
+unread beat in the bank, and otherwise for the oldest class head. A round-robin order lost about 3%
+of the posted rate once verdicts took five cycles. Reading for the sending class beyond its own
+TLP's beats starves a completion queued behind multi-beat writes, because the next write is always
+being sent. With 256-byte writes at 8 lanes a lone completion waited 477 cycles while later writes
+passed it, until commit 39f8a06 limited the first choice to the TLP's own beats. Posted writes and
+one-beat completions that alternate then leave at one beat a cycle. In the bank model, whose TLPs
+carry at most two beats, a lone completion leaves at most 5 cycles after its beat enters its bank
+queue. In the workload run its latency is at most 17 cycles at every lane count.
 
 A blocked TLP frees its beat slots only once all its beats are written, because a late beat would
 otherwise land in a slot already given to the next TLP. The arrival number that orders non-posted
@@ -478,7 +508,8 @@ Budgets
    * - verdict gather
      - 32 lane results to one verdict in one cycle, between the two lane channels
    * - latency
-     - 11 cycles planned against 14
+     - 11 cycles planned at 32 lanes against 14, and three more for the lookup at 8 lanes (10 and 13
+       measured on the RTL)
    * - cell count
      - first synthesis at 32 lanes against 78,000, then ``LANES`` by the rule above
    * - macro stack
@@ -526,11 +557,14 @@ gave is a case of the bench. The ordering model returns credits as one message w
 allows one core reset a run, carries no data for non-posted requests and leaves out SEC-DED, error
 injection and fault records; the bank model leaves out lookup, credits and the data itself.
 
-The testbench has twelve runs. The workload run fills both channels with 64-byte posted writes at one
-a cycle and prints ``FIGURE rate_pct`` (requests a cycle as a percentage of ``LANES/32``) and
-``FIGURE payload_bits_per_cycle`` over a steady-state window. Its second phase alternates 64-byte
-posted writes with one-beat completions, one a cycle, and must hold the same payload rate. It also
-gives the activity for power.
+The testbench has twelve runs. The workload run sends posted writes of ``32/LANES`` beats, one every
+``32/LANES`` cycles, so that the built lane count fills the 512-bit data path. It counts over the
+middle three fifths of each of its three phases. The first sends the writes alone and gives ``FIGURE
+rate_pct`` (requests a cycle as a percentage of ``LANES/32``). The second alternates them with
+one-beat completions, and the third puts a lone one-beat completion after every seven writes.
+``FIGURE payload_bits_per_cycle`` is the lower payload rate of the first two. The run fails below
+98% of the request rate, below 500 payload bits a cycle in any phase, or when a lone completion's
+latency exceeds 24 cycles. It also gives the activity for power.
 
 .. list-table::
    :header-rows: 1
@@ -538,9 +572,10 @@ gives the activity for power.
    * - run
      - covers
    * - workload
-     - rate and payload rate, posted writes alone and alternating with completions
+     - rate and payload rate, posted writes alone, alternating with completions and with lone
+       completions
    * - latency
-     - an uncontended request, ``FIGURE latency_cycles``
+     - an uncontended request of each kind, ``FIGURE latency_cycles``, at most 14 cycles
    * - faults
      - blocked requests of every fault type, back-to-back requests of different contexts,
        AtomicOps against read-only and write-only regions, traffic straight after a core reset
@@ -565,12 +600,33 @@ gives the activity for power.
      - reads, multi-beat writes and completions for ordering and latency, not for the rate
 
 Mixed traffic does not serve the rate: a correct design gives less than one request a cycle on it.
+``make bench`` runs the twelve at the built 8 lanes, and ``make bench-lanes`` runs them at 16 and 32
+lanes (see `Lane count`_).
+
+Every run also carries a monitor of the ingress protocol (*IMPU interface*, Ingress channel) on the
+rx pins. It follows the TLP in progress from the headers that it sees, and fails the run on a beat
+with no TLP in progress, on a header with data without its first beat, on a header with data before
+the last beat of the TLP in progress, and on any transfer in a cycle where ``rx_active`` is 0. A
+transfer in the last cycle before ``rx_active`` falls is legal, although the block discards it, and
+the TLP that the fall cuts is forgotten. The block drops a stray beat without a trace, so only the
+monitor shows that the bench keeps to the protocol. ``make bench-protocol-bad`` runs a case that
+sends one stray beat between two writes (``+test=stray_beat``, which is not among the sign-off's
+bench runs) and passes only when that run fails with ``rx protocol: beat with no TLP in progress``
+and no other error.
+
+The monitor also backs the reason why we accept one survivor of the sign-off's mutant check.
+Mutant 109 holds bit 1 of the ingress beat counter (``beats_left``) at 1 in cycles without a beat.
+Its count is then never below the true one, and the counter is read only to decide whether a beat on
+the data channel belongs to a TLP. The mutant therefore differs from the RTL only when a beat comes
+with no TLP in progress, which *IMPU interface* calls a protocol break with an undefined outcome and
+which the monitor keeps out of every run.
 
 Results
 -------
 
-The figures come from the bench in sign-off's fifth whole run and from that run itself (layout of
-commit 1f5ed8b; see the runs folder for each run).
+The rate, payload and latency figures come from ``make bench`` and ``make bench-lanes`` on the RTL of
+commit 43a8fa0. The others come from sign-off's fifth whole run (layout of commit 1f5ed8b; see the
+runs folder for each run).
 
 .. list-table::
    :header-rows: 1
@@ -581,15 +637,19 @@ commit 1f5ed8b; see the runs folder for each run).
      - from
    * - request rate at the built ``LANES``
      - ``LANES/32`` a cycle (100%)
-     - 100% at 8 lanes
+     - 100% at 8 lanes (100% at 16 and 32)
      - workload run
    * - payload rate
-     - 512 bits a cycle at 32 lanes
-     - 128 bits a cycle at 8 lanes (one 64-byte write every four cycles)
+     - 512 bits a cycle
+     - 512 bits a cycle at 8 lanes in all three phases (likewise at 16 and 32)
+     - workload run
+   * - lone completion wait
+     - at most 24 cycles
+     - 14 cycles at 8 lanes (17 at 16, 13 at 32)
      - workload run
    * - latency
-     - at most 14 cycles at 32 lanes
-     - 13 cycles at 8 lanes
+     - at most 14 cycles at every lane count
+     - 13 cycles at 8 lanes (11 at 16, 10 at 32)
      - latency run
    * - cell count and ``LANES``
      - nearest 78,000
