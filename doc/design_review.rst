@@ -22,8 +22,12 @@ run, model or flow run that covers it.
      - high
      - The two beats of a row lie in two banks with their own addresses, so each beat is written
        alone in the next write slot. A two-beat queue per bank covers the imbalance, which the
-       bank model bounds at two beats.
-     - the bank model, workload run (second phase)
+       bank model bounds at two beats. With 256-byte writes at 8 lanes a bank that kept reading
+       for the sending class starved the completion (477 cycles), so since commit 39f8a06 it reads
+       for that class only while the TLP being sent has an unread beat in the bank.
+     - the bank model, workload run (third phase, a one-beat completion after every seven writes
+       of ``32/LANES`` beats, within 24 cycles): 14, 17 and 13 cycles at 8, 16 and 32 lanes
+       (``make bench`` and ``make bench-lanes``, commit 43a8fa0)
    * - R2
      - Posted writes alternating with completions read every row twice from one row register, so
        only 256 bits a cycle leave.
@@ -31,7 +35,9 @@ run, model or flow run that covers it.
      - Each bank reads its own half row in every read slot, and egress keeps one prefetched beat
        per class and bank, with a bypass from the bank output. The bank model showed that one per
        class loses the rate.
-     - workload run (second phase, ``FIGURE payload_bits_per_cycle``)
+     - workload run (second phase, writes of ``32/LANES`` beats alternating with one-beat
+       completions, ``FIGURE payload_bits_per_cycle``): 512 bits a cycle at 8, 16 and 32 lanes
+       (commit 43a8fa0)
    * - R3
      - At 8 lanes, or when a table write takes a cycle, one-beat writes at one a cycle overwrite
        each other in the lookup stage and the posted queue head never gets a verdict.
@@ -113,9 +119,11 @@ run, model or flow run that covers it.
      - A mix of writes, reads and completions cannot reach one request and 512 bits a cycle even in
        a correct design, so it cannot show the rate.
      - medium
-     - The rate is measured on 64-byte posted writes, and on posted writes alternating with
+     - The rate is measured on posted writes of ``32/LANES`` beats (64 bytes at 32 lanes, 256 at
+       8), so the built lane count fills the data path, and on those writes alternating with
        completions. Mixed traffic serves ordering and latency.
-     - workload run and its FIGURE lines, mixed run
+     - workload run and its FIGURE lines (``rate_pct`` 100 and 512 payload bits a cycle at 8, 16
+       and 32 lanes, commit 43a8fa0), mixed run
    * - S1
      - After a core reset, the rest of a half-sent ingress TLP would be taken as later payload.
      - high
