@@ -148,7 +148,7 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 
 # Sign-off rebuilds every stage to the final layout, then runs every check.
 SIGNOFF_FLAGS ?=
-signoff: final check targets landing bump-sources scan-shift reset-xcheck class-index-check bench-random-start equivalence handoff
+signoff: final check targets landing bump-sources scan-shift reset-xcheck class-index-check bench-random-start bench-lanes bench-protocol-bad equivalence handoff
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 # landing checks: the function checks, early sign-off on the placed layout,
@@ -160,7 +160,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def -j 4 --out $(BUILD_ROOT)/signoff/ci_early
 	$(MAKE) check
 	$(MAKE) final
-	$(MAKE) targets landing bump-sources scan-shift reset-xcheck class-index-check bench-random-start
+	$(MAKE) targets landing bump-sources scan-shift reset-xcheck class-index-check bench-random-start bench-lanes bench-protocol-bad
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
 
 clean:
