@@ -49,6 +49,22 @@ foreach {distance wires} {0 5 10 3 20 3 30 3} {
   }
 }
 
+# At the east edge the last column's +20 VDD bundle falls past the die,
+# which left the egress corner with 19 mV of VDD drop against 14 mV of VSS
+# (full-rate workload). That bundle moves inside, 3 um west of its VSS one.
+set core_width [expr {[[[ord::get_db_block] getCoreArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set edge_column [expr {$bump_first + floor(($core_width - $bump_first) / $bump_pitch) * $bump_pitch}]
+foreach distance {10 20 30} {
+  set ground_x [expr {$edge_column + $distance - $pair_offset}]
+  set power_x [expr {$edge_column + $distance + $pair_offset}]
+  if {$ground_x + 1.5 * $wire_pitch < $core_width && $power_x + 1.5 * $wire_pitch >= $core_width} {
+    for {set wire 0} {$wire < 3} {incr wire} {
+      set x [expr {$ground_x - 3.0 + ($wire - 1) * $wire_pitch}]
+      add_pdn_stripe -grid core -layer M7 -width $wire_width -pitch $bump_pitch -number_of_straps 1 -offset $x -nets VDD
+    }
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
