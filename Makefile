@@ -13,6 +13,16 @@ SDC_FUNC := $(CURDIR)/constraints/impu_func.sdc
 SDC_SHIFT := $(CURDIR)/constraints/impu_shift.sdc
 SIGNOFF_CONFIG := signoff/impu.toml
 
+# hand-off views: GDS, abstract, timing models and constraints of both
+# modes, netlist, parasitics and pin order
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP).,gds v spef)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+
 RTL_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 PLATFORM_FILES := $(PLATFORM_DIR)/lef.txt $(PLATFORM_DIR)/liberty_slow.txt $(PLATFORM_DIR)/liberty_typical.txt \
@@ -112,12 +122,13 @@ check: $(BUILD_DIR)/4_place.def
 	@grep "^FAIL  pins on their planned edges" $(BUILD_DIR)/misplaced_pin/check.log \
 	  || { echo "check: the floorplan check failed the moved pin for another reason"; tail -5 $(BUILD_DIR)/misplaced_pin/check.log; exit 1; }
 
-# hand-off to the top level: GDS, abstract, timing models, netlist,
-# parasitics, constraints and pin order
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff: $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP)_,slow.lib typical.lib fast.lib)
-	cp $(BUILD_DIR)/final/$(DESIGN_TOP).gds $(BUILD_DIR)/final/$(DESIGN_TOP).v $(BUILD_DIR)/final/$(DESIGN_TOP).spef $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
+# hand-off to the top level
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # targets that the sign-off command does not measure
 targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def

@@ -1,77 +1,84 @@
-# Hand-off views of the final layout: abstract, timing model of one corner,
-# constraints, and the pin order
-# The flow runs this once per corner (CORNER = slow, typical or fast),
-# because with several corners loaded every model gets the slow
-# clock-to-output. The constraints read here have no set_driving_cell, which
-# the model would otherwise count into every arc.
+# Timing view of the final layout for one mode and corner, or the
+# constraints of one mode (MODE = func or shift, VIEW = timing with
+# CORNER = slow, typical or fast, or VIEW = constraints)
 
 set build_dir $env(BUILD_DIR)
-set platform_dir $env(PLATFORM_DIR)
 set handoff_dir [file join $build_dir handoff]
-file mkdir $handoff_dir
-set corner $env(CORNER)
+set work_dir [file join $build_dir handoff_work]
+file mkdir $handoff_dir $work_dir
+set mode $env(MODE)
+set view $env(VIEW)
 
-set channel [open [file join $platform_dir liberty_$corner.txt] r]
-foreach liberty [split [string trim [read $channel]] "\n"] {
-  read_liberty $liberty
+# A timing view is written with its corner alone, because with several
+# corners loaded every model gets the slow clock-to-output. The constraints
+# take the reference register of the port budgets that lies nearest the
+# mean clock arrival at all three corners, as the final layout's timing
+# does.
+if {$view eq "timing"} {
+  set corner $env(CORNER)
+  set corners [list $corner]
+} else {
+  set corners {slow typical fast}
 }
-close $channel
+define_corners {*}$corners
+foreach corner $corners {
+  set channel [open [file join $env(PLATFORM_DIR) liberty_$corner.txt] r]
+  foreach liberty [split [string trim [read $channel]] "\n"] {
+    read_liberty -corner $corner $liberty
+  }
+  close $channel
+}
 read_db [file join $build_dir final impu.odb]
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-# constraints without the drivers
-set channel [open $env(SDC_FUNC) r]
-set lines [split [read $channel] "\n"]
-close $channel
-set model_sdc [file join $handoff_dir impu_model.sdc]
-set channel [open $model_sdc w]
-foreach line $lines {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
+# constraints of the mode
+set sdc [dict get [dict create func $env(SDC_FUNC) shift $env(SDC_SHIFT)] $mode]
+
+# The timing model counts the port driver of set_driving_cell into every
+# arc, which the top level then counts again, so the model is written from a
+# copy of the constraints without it.
+# The model also relates every arc of a clock to the first of its pins, and
+# leaves the others unmarked, so a clock on several pins (scan_clk on
+# core_clk and cfg_clk) becomes one clock a pin in the copy, with the same
+# period.
+if {$view eq "timing"} {
+  set channel [open $sdc r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set sdc [file join $work_dir impu_${mode}_model.sdc]
+  set channel [open $sdc w]
+  foreach line $lines {
+    if {[string match "set_driving_cell*" [string trim $line]]} {
+      continue
+    }
+    if {[regexp {^create_clock -name (\S+) (.*)\[get_ports \{([^\}]+)\}\]\s*$} $line -> name options ports] && [llength $ports] > 1} {
+      puts $channel "create_clock -name $name $options\[get_ports [lindex $ports 0]\]"
+      foreach port [lrange $ports 1 end] {
+        puts $channel "create_clock -name ${name}_$port $options\[get_ports $port\]"
+      }
+      continue
+    }
     puts $channel $line
   }
-}
-close $channel
-set ::clock_tree_built 1
-read_sdc $model_sdc
-read_spef [file join $build_dir final impu.spef]
-
-write_timing_model -library_name impu_$corner [file join $handoff_dir impu_$corner.lib]
-
-# abstract, constraints and pin order, once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $handoff_dir impu.lef]
-  write_sdc [file join $handoff_dir impu.sdc]
-
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
-      if {[$box xMin] <= [$die xMin]} {
-        set edge west
-        set along $y
-      } elseif {[$box xMax] >= [$die xMax]} {
-        set edge east
-        set along $y
-      } elseif {[$box yMin] <= [$die yMin]} {
-        set edge south
-        set along $x
-      } else {
-        set edge north
-        set along $x
-      }
-      lappend pins [list $edge $along [$bterm getName] $layer $x $y]
-    }
-  }
-  set channel [open [file join $handoff_dir impu_pins.txt] w]
-  puts $channel "# edge position_um pin layer x_um y_um"
-  foreach pin [lsort -index 0 [lsort -real -index 1 $pins]] {
-    puts $channel [format "%s %.3f %s %s %.3f %.3f" {*}$pin]
-  }
   close $channel
+}
+
+# The port budgets take their reference register from the clock arrivals,
+# so the parasitics come first. The loads of the constraints need the SPEF
+# read once more.
+set spef [file join $build_dir final impu.spef]
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+if {$view eq "timing"} {
+  set corner [lindex $corners 0]
+  write_timing_model -library_name impu_${mode}_$corner [file join $handoff_dir impu_${mode}_$corner.lib]
+} else {
+  write_sdc [file join $handoff_dir impu_$mode.sdc]
 }
