@@ -37,9 +37,18 @@ $(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
 $(BUILD_DIR)/final/$(DESIGN_TOP).def: $(HASH_DIR)/final
 	$(LAYOUT) -log $(LOG_DIR)/7_final.log flow/final.tcl
 
-# hand-off views, one session a corner
-$(BUILD_DIR)/handoff/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl
-	CORNER=$* $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*.log flow/handoff.tcl
+# hand-off views, a session for each mode and corner
+# A timing view is named by its mode and corner (impu_func_slow.lib), and
+# the constraints by the mode.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) VIEW=timing \
+	  $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	MODE=$* VIEW=constraints $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*_sdc.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt &: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/abstract.tcl
+	$(LAYOUT) -log $(LOG_DIR)/8_handoff_abstract.log flow/abstract.tcl
 
 # Converts a checkpoint to DEF for the open tools, which can't read its
 # database (make BUILD_DIR/NAME.def from NAME.odb).
