@@ -32,7 +32,7 @@ STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
 
-.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing bump-sources scan-shift reset-xcheck handoff signoff ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing bump-sources scan-shift reset-xcheck handoff handoff-check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -122,8 +122,8 @@ check: $(BUILD_DIR)/4_place.def
 	@grep "^FAIL  pins on their planned edges" $(BUILD_DIR)/misplaced_pin/check.log \
 	  || { echo "check: the floorplan check failed the moved pin for another reason"; tail -5 $(BUILD_DIR)/misplaced_pin/check.log; exit 1; }
 
-# hand-off to the top level
-handoff: $(HANDOFF_VIEWS)
+# hand-off to the top level, with the read-back check of every view
+handoff: $(HANDOFF_VIEWS) handoff-check
 	@ls -l $(HANDOFF_VIEWS)
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
