@@ -50,6 +50,37 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/ha
 $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt &: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/abstract.tcl
 	$(LAYOUT) -log $(LOG_DIR)/8_handoff_abstract.log flow/abstract.tcl
 
+# Read-back check of the hand-off views against the final layout, one
+# session a part, and once on an abstract with a moved pin, which must fail
+HANDOFF_CHECK_DIR = $(BUILD_DIR)/handoff_check
+HANDOFF_CHECK = CHECK_DIR=$(HANDOFF_CHECK_DIR) DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def $(LAYOUT) tests/check_handoff.tcl
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS) tests/check_handoff.tcl tests/check_handoff_gds.py tests/cases/moved_abstract_pin.py
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	for run in abstract layout_func views_func layout_shift views_shift; do \
+	  PART=$${run%_*} MODE=$${run#*_} HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/$$run.log 2>&1; \
+	  result=$$?; \
+	  grep -h "^pass \|^FAIL \|^handoff check" $(HANDOFF_CHECK_DIR)/$$run.log; \
+	  if [ $$result -ne 0 ]; then \
+	    status=1; \
+	    grep -q "^handoff check" $(HANDOFF_CHECK_DIR)/$$run.log || grep -v "^pass \|^FAIL " $(HANDOFF_CHECK_DIR)/$$run.log | tail -3; \
+	  fi; \
+	done; \
+	python3 tests/check_handoff_gds.py $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(BUILD_DIR)/final/$(DESIGN_TOP).def || status=1; \
+	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL ($(HANDOFF_CHECK_DIR))"; exit 1; fi
+	@mkdir -p $(HANDOFF_CHECK_DIR)/moved_pin
+	@python3 tests/cases/moved_abstract_pin.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_CHECK_DIR)/moved_pin/$(DESIGN_TOP).lef
+	@PART=abstract HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/moved_pin $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/moved_pin.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  abstract pins: .* rx_" $(HANDOFF_CHECK_DIR)/moved_pin.log; then \
+	  echo "handoff-check: the check passed an abstract with a moved pin, or failed it for another reason ($(HANDOFF_CHECK_DIR)/moved_pin.log)"; exit 1; \
+	fi; \
+	echo "moved abstract pin: $$(grep -o 'rx_[^:]*: .*' $(HANDOFF_CHECK_DIR)/moved_pin.log), exit $$status, as expected"
+	@echo "handoff-check: PASS"
+
 # Converts a checkpoint to DEF for the open tools, which can't read its
 # database (make BUILD_DIR/NAME.def from NAME.odb).
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
