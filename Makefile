@@ -32,7 +32,7 @@ STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
 
-.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing bump-sources scan-shift reset-xcheck handoff handoff-check signoff ci clean FORCE
+.PHONY: all platform synth floorplan pdn place cts route eco final model bench check targets landing bump-sources scan-shift reset-xcheck handoff handoff-check picture signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -129,6 +129,14 @@ handoff: $(HANDOFF_VIEWS) handoff-check
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# README picture: the final layout's cells shaded by unit, with the SRAMs,
+# pins and supply straps
+picture: $(BUILD_DIR)/final/$(DESIGN_TOP).def
+	DEF=$< IMAGE=runs/impu_units.png PLATFORM_DIR=$(PLATFORM_DIR) openroad -python -exit scripts/picture_units.py \
+	  > $(LOG_DIR)/picture_units.log 2>&1 || { tail -5 $(LOG_DIR)/picture_units.log; exit 1; }
+	@grep "^picture_units:" $(LOG_DIR)/picture_units.log
+	@ls -l runs/impu_units.png
 
 # targets that the sign-off command does not measure
 targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
