@@ -159,4 +159,12 @@ macros and is read after placement, or after the clock tree and its repair in th
 ``signoff.csv`` holds the figures of the fifth sign-off run, written by ``signoff run --record``.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
-``scripts/picture.tcl`` from the DEF of the run in the last row.
+``scripts/picture.tcl`` from the DEF of the run in the last row. ``impu_units.png``, the README's
+picture, shows the same layout with each cell shaded by its unit. ``make picture``
+(``scripts/picture_units.py``) drew it from the final DEF that the flow of commit d202bac built,
+whose layout inputs are those of 1f5ed8b. Only registers and SRAMs keep their unit in their names,
+so the script gives every other cell the unit of the registers that it connects to, nearest first.
+That assigned 106,911 of the 111,011 cells, and the rest are clock tree buffers and a few repair
+buffers on nets with many loads. The picture shows that the placer filled most of the western lane
+channel with the delivery's descriptor queues, since at 8 lanes the region check needs far less of
+it than planned.
