@@ -133,6 +133,7 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
 # README picture: the final layout's cells shaded by unit, with the SRAMs,
 # pins and supply straps
 picture: $(BUILD_DIR)/final/$(DESIGN_TOP).def
+	@mkdir -p $(LOG_DIR)
 	DEF=$< IMAGE=runs/impu_units.png PLATFORM_DIR=$(PLATFORM_DIR) openroad -python -exit scripts/picture_units.py \
 	  > $(LOG_DIR)/picture_units.log 2>&1 || { tail -5 $(LOG_DIR)/picture_units.log; exit 1; }
 	@grep "^picture_units:" $(LOG_DIR)/picture_units.log
