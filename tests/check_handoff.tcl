@@ -170,6 +170,49 @@ if {$part eq "abstract"} {
   result [expr {[llength $differ] == 0 && $extra == 0}] \
     "abstract pins: [expr {$checked - [llength $differ]}] of $checked match the DEF in name, direction, use, layer and place, $extra more in the LEF[expr {[llength $differ] ? ", [join [lrange $differ 0 2] {; }]" : ""}]"
 
+  # pin order: every signal pin once, on its layer, at the centre of its shape
+  set order_file [file join $handoff_dir impu_pins.txt]
+  if {![file exists $order_file]} {
+    result 0 "cannot read impu_pins.txt: no such file"
+    finish
+  }
+  set listed {}
+  set differ {}
+  foreach line [read_list $order_file] {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign $line edge along name layer x y
+    dict incr listed $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend differ "$name not a pin"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set own_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set own_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set own_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$layer ne $own_layer || abs($x - $own_x) > 0.001 || abs($y - $own_y) > 0.001} {
+      lappend differ [format "%s %s (%.3f %.3f), DEF %s (%.3f %.3f)" $name $layer $x $y $own_layer $own_x $own_y]
+    }
+  }
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal_pins
+    set name [$bterm getName]
+    if {![dict exists $listed $name]} {
+      lappend differ "$name missing"
+    } elseif {[dict get $listed $name] > 1} {
+      lappend differ "$name listed [dict get $listed $name] times"
+    }
+  }
+  result [expr {[llength $differ] == 0}] \
+    "pin order: [dict size $listed] pins listed, $signal_pins signal pins in the DEF[expr {[llength $differ] ? ", [join [lrange $differ 0 2] {; }]" : ", same layers and places"}]"
+
   # Nothing may stand above M7, so that the top level's straps and wires
   # on M8 and M9 pass over the block.
   set allowed {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
