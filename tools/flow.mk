@@ -72,10 +72,12 @@ handoff-check: $(HANDOFF_VIEWS) tests/check_handoff.tcl tests/check_handoff_gds.
 	python3 tests/check_handoff_gds.py $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(BUILD_DIR)/final/$(DESIGN_TOP).def || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL ($(HANDOFF_CHECK_DIR))"; exit 1; fi
 	@mkdir -p $(HANDOFF_CHECK_DIR)/moved_pin
+	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt $(HANDOFF_CHECK_DIR)/moved_pin/
 	@python3 tests/cases/moved_abstract_pin.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_CHECK_DIR)/moved_pin/$(DESIGN_TOP).lef
 	@PART=abstract HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/moved_pin $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/moved_pin.log 2>&1; \
 	status=$$?; \
-	if [ $$status -eq 0 ] || ! grep -q "^FAIL  abstract pins: .* rx_" $(HANDOFF_CHECK_DIR)/moved_pin.log; then \
+	if [ $$status -eq 0 ] || [ $$(grep -c "^FAIL " $(HANDOFF_CHECK_DIR)/moved_pin.log) -ne 1 ] \
+	    || ! grep -q "^FAIL  abstract pins: .* rx_" $(HANDOFF_CHECK_DIR)/moved_pin.log; then \
 	  echo "handoff-check: the check passed an abstract with a moved pin, or failed it for another reason ($(HANDOFF_CHECK_DIR)/moved_pin.log)"; exit 1; \
 	fi; \
 	echo "moved abstract pin: $$(grep -o 'rx_[^:]*: .*' $(HANDOFF_CHECK_DIR)/moved_pin.log), exit $$status, as expected"
