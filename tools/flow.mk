@@ -37,9 +37,51 @@ $(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
 $(BUILD_DIR)/final/$(DESIGN_TOP).def: $(HASH_DIR)/final
 	$(LAYOUT) -log $(LOG_DIR)/7_final.log flow/final.tcl
 
-# hand-off views, one session a corner
-$(BUILD_DIR)/handoff/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl
-	CORNER=$* $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*.log flow/handoff.tcl
+# hand-off views, a session for each mode and corner
+# A timing view is named by its mode and corner (impu_func_slow.lib), and
+# the constraints by the mode.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) VIEW=timing \
+	  $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	MODE=$* VIEW=constraints $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*_sdc.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt &: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/abstract.tcl
+	$(LAYOUT) -log $(LOG_DIR)/8_handoff_abstract.log flow/abstract.tcl
+
+# Read-back check of the hand-off views against the final layout, one
+# session a part, and once on an abstract with a moved pin, which must fail
+HANDOFF_CHECK_DIR = $(BUILD_DIR)/handoff_check
+HANDOFF_CHECK = CHECK_DIR=$(HANDOFF_CHECK_DIR) DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def $(LAYOUT) tests/check_handoff.tcl
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS) tests/check_handoff.tcl tests/check_handoff_gds.py tests/cases/moved_abstract_pin.py
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	for run in abstract layout_func views_func layout_shift views_shift; do \
+	  PART=$${run%_*} MODE=$${run#*_} HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/$$run.log 2>&1; \
+	  result=$$?; \
+	  grep -h "^pass \|^FAIL \|^handoff check" $(HANDOFF_CHECK_DIR)/$$run.log; \
+	  if [ $$result -ne 0 ]; then \
+	    status=1; \
+	    grep -q "^handoff check" $(HANDOFF_CHECK_DIR)/$$run.log || grep -v "^pass \|^FAIL " $(HANDOFF_CHECK_DIR)/$$run.log | tail -3; \
+	  fi; \
+	done; \
+	python3 tests/check_handoff_gds.py $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(BUILD_DIR)/final/$(DESIGN_TOP).def || status=1; \
+	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL ($(HANDOFF_CHECK_DIR))"; exit 1; fi
+	@mkdir -p $(HANDOFF_CHECK_DIR)/moved_pin
+	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt $(HANDOFF_CHECK_DIR)/moved_pin/
+	@python3 tests/cases/moved_abstract_pin.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_CHECK_DIR)/moved_pin/$(DESIGN_TOP).lef
+	@PART=abstract HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/moved_pin $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/moved_pin.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || [ $$(grep -c "^FAIL " $(HANDOFF_CHECK_DIR)/moved_pin.log) -ne 1 ] \
+	    || ! grep -q "^FAIL  abstract pins: .* rx_" $(HANDOFF_CHECK_DIR)/moved_pin.log; then \
+	  echo "handoff-check: the check passed an abstract with a moved pin, or failed it for another reason ($(HANDOFF_CHECK_DIR)/moved_pin.log)"; exit 1; \
+	fi; \
+	echo "moved abstract pin: $$(grep -o 'rx_[^:]*: .*' $(HANDOFF_CHECK_DIR)/moved_pin.log), exit $$status, as expected"
+	@echo "handoff-check: PASS"
 
 # Converts a checkpoint to DEF for the open tools, which can't read its
 # database (make BUILD_DIR/NAME.def from NAME.odb).
