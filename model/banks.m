@@ -1,23 +1,28 @@
 -- Buffer banks of the delivery unit, one rule firing per core cycle
 
 const
+  BEATS: 4;
+  VERDICT: 10;
   DEPTH: 2;
-  BACKLOG: 6;
+  BACKLOG: 8;
   TLPS: 8;
-  WAIT_BOUND: 4;
+  WAIT_BOUND: 11;
   PASS_BOUND: 0;
   PER_BANK: 1;
   BYPASS: 1;
+  OWN_BEATS_ONLY: 1;
   TRAFFIC: 0;
 
 type
   class_t: 0..2;
   bank_t: 0..1;
   entry_t: 0..TLPS-1;
+  choice_t: 0..3+BEATS;
   register_t: enum { EMPTY, READING, LOADED };
   tlp_t: record
     class: class_t;
-    beats: 1..2;
+    beats: 1..BEATS;
+    age: 1..VERDICT;
     started: boolean;
   end;
 
@@ -32,9 +37,10 @@ var
   send_bank: array [class_t] of bank_t;
   tlp: array [entry_t] of tlp_t;
   tlp_count: 0..TLPS;
-  input_left: 0..1;
+  input_left: 0..BEATS-1;
   input_class: class_t;
-  wait: 0..WAIT_BOUND;
+  delay: 1..VERDICT;
+  wait: 0..WAIT_BOUND-1;
   passed: 0..PASS_BOUND;
 
 -- class order: 0 posted, 1 non-posted, 2 completion
@@ -79,15 +85,35 @@ begin
          | (BYPASS = 1 & phase = 0 & prefetch[class][send_bank[class]] = READING);
 end;
 
--- input choices: 0 idle, 1 next beat, 2 posted of one beat, 3 posted of two
--- beats, 4 non-posted of one beat, 5 completion of one beat
-function allowed(choice: 0..5): boolean;
+-- The TLP being sent alternates banks from send_bank, and a loaded register
+-- holds its next beat in that bank. With OWN_BEATS_ONLY at 0 it keeps the
+-- bank for as long as it is being sent, as before commit 39f8a06.
+function sender_needs(index: entry_t; bank: bank_t): boolean;
+var
+  class: class_t;
+  next_unread: 0..3;
 begin
-  if input_left = 1 then
-    if TRAFFIC = 0 then
-      return choice <= 1;
+  if OWN_BEATS_ONLY = 0 then
+    return true;
+  end;
+  class := tlp[index].class;
+  next_unread := (send_bank[class] = bank) ? 0 : 1;
+  if prefetch[class][bank] != EMPTY then
+    next_unread := next_unread + 2;
+  end;
+  return tlp[index].beats > next_unread;
+end;
+
+-- Input choices: 0 idle, 1 next beat, 2 non-posted of one beat, 3 completion
+-- of one beat, 3 + n posted write of n beats. Outside the mixed run the
+-- writes carry BEATS beats, as in the workload at 8 lanes.
+function allowed(choice: choice_t): boolean;
+begin
+  if input_left > 0 then
+    if TRAFFIC = 2 then
+      return choice = 1;
     end;
-    return choice = 1;
+    return choice <= 1;
   end;
   if choice = 1 then
     return false;
@@ -96,12 +122,12 @@ begin
     return true;
   end;
   if TRAFFIC = 1 then
-    return choice = 2 | choice = 3 | (choice = 5 & !completion_waiting());
+    return choice = 0 | choice = 3 + BEATS | (choice = 3 & !completion_waiting());
   end;
   if input_class = 0 then
-    return choice = 5;
+    return choice = 3;
   end;
-  return choice = 2;
+  return choice = 3 + BEATS;
 end;
 
 procedure enqueue(class: class_t);
@@ -114,7 +140,7 @@ begin
   write_bank[class] := 1 - bank;
 end;
 
-procedure add_tlp(class: class_t; beats: 1..2);
+procedure add_tlp(class: class_t; beats: 1..BEATS);
 begin
   input_class := class;
   input_left := beats - 1;
@@ -125,6 +151,7 @@ begin
   assert "rate lost: TLPs pile up" tlp_count < TLPS;
   tlp[tlp_count].class := class;
   tlp[tlp_count].beats := beats;
+  tlp[tlp_count].age := (class = 2) ? delay : 1;
   tlp[tlp_count].started := false;
   tlp_count := tlp_count + 1;
 end;
@@ -140,11 +167,13 @@ begin
   undefine tlp[tlp_count];
 end;
 
--- any slot phase, and any bank for each class's next beat
-ruleset start_phase: 0..1; start_banks: 0..7 do
+-- Any slot phase, any bank for each class's next beat, and any verdict
+-- delay up to VERDICT. Completions need no verdict.
+ruleset start_phase: 0..1; start_banks: 0..7; start_delay: 1..VERDICT do
 startstate
 begin
   phase := start_phase;
+  delay := (TRAFFIC = 0) ? 1 : start_delay;
   for b: bank_t do
     undefine queue[b];
     queue_count[b] := 0;
@@ -167,18 +196,18 @@ begin
 end;
 end;
 
-ruleset choice: 0..5 do
+ruleset choice: choice_t do
   rule "cycle"
     allowed(choice)
   ==>
   var
     chosen: 0..TLPS;
     class: class_t;
-    bank: bank_t;
     found: boolean;
     holding: boolean;
-    usable: boolean;
+    reading: boolean;
     candidate: class_t;
+    wanted: array [class_t] of boolean;
     freed: array [class_t] of array [bank_t] of boolean;
   begin
     -- egress: the started TLP, else the oldest eligible head with its beat loaded
@@ -201,7 +230,7 @@ ruleset choice: 0..5 do
       for i: entry_t do
         if i < tlp_count & !found then
           class := tlp[i].class;
-          if is_head(i) & (class = 0 | !posted_ahead(i)) then
+          if is_head(i) & tlp[i].age = delay & (class = 0 | !posted_ahead(i)) then
             if ready(class) then
               chosen := i;
               found := true;
@@ -216,12 +245,64 @@ ruleset choice: 0..5 do
         freed[c][b] := false;
       end;
     end;
-
     if found then
       class := tlp[chosen].class;
       freed[class][send_bank[class]] := true;
+    end;
+
+    -- The read slot is decided on the state at the start of the cycle, as in
+    -- the RTL, so a TLP picked in this cycle is still its class head.
+    if phase = 1 & TRAFFIC != 0 then
+      for b: bank_t do
+        for c: class_t do
+          if PER_BANK = 1 then
+            wanted[c] := stored[c][b] > 0 & (prefetch[c][b] = EMPTY | freed[c][b]);
+          else
+            wanted[c] := stored[c][b] > 0 & read_bank[c] = b
+                         & (prefetch[c][0] = EMPTY | freed[c][0])
+                         & (prefetch[c][1] = EMPTY | freed[c][1]);
+          end;
+        end;
+
+        -- the TLP being sent, then the oldest class head
+        reading := false;
+        for i: entry_t do
+          if i < tlp_count then
+            if tlp[i].started & wanted[tlp[i].class] & sender_needs(i, b) then
+              candidate := tlp[i].class;
+              reading := true;
+            end;
+          end;
+        end;
+        for i: entry_t do
+          if i < tlp_count & !reading then
+            if !tlp[i].started & wanted[tlp[i].class] then
+              candidate := tlp[i].class;
+              reading := true;
+            end;
+          end;
+        end;
+
+        if reading then
+          stored[candidate][b] := stored[candidate][b] - 1;
+          prefetch[candidate][b] := READING;
+          freed[candidate][b] := false;
+          if PER_BANK = 0 then
+            read_bank[candidate] := 1 - b;
+          end;
+        else
+          for c: class_t do
+            assert "a bank holds beats of no waiting TLP" !wanted[c];
+          end;
+        end;
+      end;
+    end;
+
+    -- the picked beat leaves
+    if found then
+      class := tlp[chosen].class;
       send_bank[class] := 1 - send_bank[class];
-      if TRAFFIC = 1 & class = 0 & tlp[chosen].beats = 1 then
+      if TRAFFIC = 1 & class = 0 & !tlp[chosen].started then
         for i: entry_t do
           if i < chosen & tlp[i].class = 2 then
             assert "posted writes pass a completion without bound" passed < PASS_BOUND;
@@ -242,52 +323,15 @@ ruleset choice: 0..5 do
     end;
 
     if TRAFFIC = 1 & completion_waiting() then
-      assert "completion waits past the bound" wait < WAIT_BOUND;
+      assert "completion waits past the bound" wait + 1 < WAIT_BOUND;
       wait := wait + 1;
     end;
 
-    -- read slot: each bank reads one beat into a free prefetch register, for
-    -- the started TLP's class first and then in the order of the class heads
-    if phase = 1 & TRAFFIC != 0 then
-      for b: bank_t do
-        found := false;
-        for step: 0..TLPS do
-          if step = 0 then
-            candidate := 0;
-            usable := false;
-            for i: entry_t do
-              if i < tlp_count then
-                if tlp[i].started then
-                  candidate := tlp[i].class;
-                  usable := true;
-                end;
-              end;
-            end;
-          else
-            usable := step - 1 < tlp_count;
-            if usable then
-              candidate := tlp[step - 1].class;
-            end;
-          end;
-          if usable & !found & stored[candidate][b] > 0 then
-            if PER_BANK = 1 then
-              if prefetch[candidate][b] = EMPTY | freed[candidate][b] then
-                found := true;
-              end;
-            else
-              if read_bank[candidate] = b
-                 & (prefetch[candidate][0] = EMPTY | freed[candidate][0])
-                 & (prefetch[candidate][1] = EMPTY | freed[candidate][1]) then
-                found := true;
-              end;
-            end;
-            if found then
-              stored[candidate][b] := stored[candidate][b] - 1;
-              prefetch[candidate][b] := READING;
-              freed[candidate][b] := false;
-              read_bank[candidate] := 1 - b;
-            end;
-          end;
+    -- verdicts, delay cycles after the first beat enters its bank queue
+    for i: entry_t do
+      if i < tlp_count then
+        if tlp[i].age < delay then
+          tlp[i].age := tlp[i].age + 1;
         end;
       end;
     end;
@@ -332,18 +376,15 @@ ruleset choice: 0..5 do
     end;
 
     -- ingress beat of this cycle joins its bank queue
-    switch choice
-      case 1:
-        input_left := 0;
-        enqueue(input_class);
-      case 2:
-        add_tlp(0, 1);
-      case 3:
-        add_tlp(0, 2);
-      case 4:
-        add_tlp(1, 1);
-      case 5:
-        add_tlp(2, 1);
+    if choice = 1 then
+      input_left := input_left - 1;
+      enqueue(input_class);
+    elsif choice = 2 then
+      add_tlp(1, 1);
+    elsif choice = 3 then
+      add_tlp(2, 1);
+    elsif choice >= 4 then
+      add_tlp(0, choice - 3);
     end;
 
     phase := 1 - phase;
