@@ -25,9 +25,10 @@ run, model or flow run that covers it.
        bank model bounds at two beats. With 256-byte writes at 8 lanes a bank that kept reading
        for the sending class starved the completion (477 cycles), so since commit 39f8a06 it reads
        for that class only while the TLP being sent has an unread beat in the bank.
-     - the bank model, workload run (third phase, a one-beat completion after every seven writes
-       of ``32/LANES`` beats, within 24 cycles): 14, 17 and 13 cycles at 8, 16 and 32 lanes
-       (``make bench`` and ``make bench-lanes``, commit 43a8fa0)
+     - the bank model (four-beat writes, a lone completion out within 11 cycles, and the rule
+       before 39f8a06 failing, ``make model`` at commit 3f7cfaa), workload run (third phase, a
+       one-beat completion after every seven writes of ``32/LANES`` beats, within 24 cycles): 14, 17
+       and 13 cycles at 8, 16 and 32 lanes (``make bench`` and ``make bench-lanes``, commit 43a8fa0)
    * - R2
      - Posted writes alternating with completions read every row twice from one row register, so
        only 256 bits a cycle leave.

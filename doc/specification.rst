@@ -320,9 +320,11 @@ of the posted rate once verdicts took five cycles. Reading for the sending class
 TLP's beats starves a completion queued behind multi-beat writes, because the next write is always
 being sent. With 256-byte writes at 8 lanes a lone completion waited 477 cycles while later writes
 passed it, until commit 39f8a06 limited the first choice to the TLP's own beats. Posted writes and
-one-beat completions that alternate then leave at one beat a cycle. In the bank model, whose TLPs
-carry at most two beats, a lone completion leaves at most 5 cycles after its beat enters its bank
-queue. In the workload run its latency is at most 17 cycles at every lane count.
+one-beat completions that alternate then leave at one beat a cycle. In the bank model, with
+four-beat writes and verdicts up to 10 cycles after a write's first beat enters its bank queue, a
+lone completion leaves at most 11 cycles after its own beat enters its bank queue and no later write
+passes it, while the rule before 39f8a06 fails that check (``make model``, commit 3f7cfaa). In the
+workload run its latency is at most 17 cycles at every lane count.
 
 A blocked TLP frees its beat slots only once all its beats are written, because a late beat would
 otherwise land in a slot already given to the next TLP. The arrival number that orders non-posted
@@ -555,7 +557,8 @@ bypasses of this plan. Both check data, order and deadlock at the smallest size 
 collide. Their findings are in `Buffer banks and class queues`_, and each counterexample that they
 gave is a case of the bench. The ordering model returns credits as one message when space is freed,
 allows one core reset a run, carries no data for non-posted requests and leaves out SEC-DED, error
-injection and fault records; the bank model leaves out lookup, credits and the data itself.
+injection and fault records; the bank model stands in for the lookup with a fixed verdict delay and
+leaves out credits and the data itself.
 
 The testbench has twelve runs. The workload run sends posted writes of ``32/LANES`` beats, one every
 ``32/LANES`` cycles, so that the built lane count fills the 512-bit data path. It counts over the
