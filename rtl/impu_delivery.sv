@@ -62,9 +62,13 @@ module impu_delivery
   localparam int BANK_QUEUE_DEPTH = 2;
 
   // ring geometry: first row, rows per bank and last slot of each class
-  localparam logic [2:0][7:0] RING_BASE = {8'd160, 8'd128, 8'd0};
+  // A two-bit class index can hold 3, which no TLP carries but a register
+  // without reset can power up with. Whatever such an index reads has a
+  // fourth entry that repeats the completion entry, so that every index value
+  // reads a defined value.
+  localparam logic [3:0][7:0] RING_BASE = {8'd160, 8'd160, 8'd128, 8'd0};
   localparam logic [2:0][6:0] RING_LAST_ROW = {7'd95, 7'd31, 7'd127};
-  localparam logic [2:0][7:0] RING_LAST_SLOT = {8'd191, 8'd63, 8'd255};
+  localparam logic [3:0][7:0] RING_LAST_SLOT = {8'd191, 8'd191, 8'd63, 8'd255};
 
   // descriptor FIFOs
   logic [2:0]            head_valid;
@@ -154,11 +158,13 @@ module impu_delivery
 
   // ring write positions
   logic [2:0][7:0] write_slot;
+  logic [3:0][7:0] class_slot;
   logic [7:0]      beat_slot;
   logic [7:0]      beat_row;
   logic            beat_bank;
 
-  assign beat_slot = write_slot[beat_class];
+  assign class_slot = {write_slot[CLASS_COMPLETION], write_slot};
+  assign beat_slot = class_slot[beat_class];
   assign beat_bank = beat_slot[0];
   assign beat_row = RING_BASE[beat_class] + {1'b0, beat_slot[7:1]};
 
@@ -258,7 +264,7 @@ module impu_delivery
   logic [2:0][1:0]         landing;
   logic [2:0][1:0]         consume;
   logic [2:0]              send_bank;
-  logic [2:0]              ready;
+  logic [3:0]              ready;
   logic [2:0][575:0]       class_beat;
 
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_class_beat
@@ -280,6 +286,8 @@ module impu_delivery
       end
     end
   end
+
+  assign ready[CLASSES] = ready[CLASS_COMPLETION];
 
   // ordering: arrival order of the class heads
   function automatic logic arrived_before(input logic [7:0] first, input logic [7:0] second);
@@ -339,13 +347,20 @@ module impu_delivery
   // beat 0 is the next one sent. Nothing lands in a read slot, so a bank's
   // next unread beat is beat 0 or 1, or beat 2 or 3 when its register
   // already holds one.
+  logic [3:0] class_send_bank;
+
+  assign class_send_bank = {send_bank[CLASS_COMPLETION], send_bank};
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_engine_needs
+    logic [3:0] class_held;
     logic       first_bank;
     logic       held;
     logic [6:0] next_unread;
 
-    assign first_bank = send_bank[engine_class] == 1'(bank);
-    assign held = prefetch_valid[engine_class][bank];
+    assign class_held = {prefetch_valid[CLASS_COMPLETION][bank], prefetch_valid[CLASS_COMPLETION][bank],
+                         prefetch_valid[CLASS_NONPOSTED][bank], prefetch_valid[CLASS_POSTED][bank]};
+    assign first_bank = class_send_bank[engine_class] == 1'(bank);
+    assign held = class_held[engine_class];
     assign next_unread = first_bank ? (held ? 7'd2 : 7'd0) : (held ? 7'd3 : 7'd1);
     assign engine_needs[bank] = engine_busy && (engine_left > next_unread);
   end
@@ -360,9 +375,16 @@ module impu_delivery
     logic [CHOICES-1:0][7:0] address;
     logic [CHOICES-1:0]      enable;
     logic [CHOICES-1:0][2:0] read_for;
+    logic [3:0][7:0]         class_address;
+
+    for (genvar class_index = 0; class_index < 4; class_index++) begin : g_address
+      localparam int SOURCE = (class_index < CLASSES) ? class_index : CLASS_COMPLETION;
+
+      assign class_address[class_index] = read_address[SOURCE][bank];
+    end
 
     for (genvar taker = 0; taker < CHOICES; taker++) begin : g_choice
-      logic [2:0] wanted;
+      logic [3:0] wanted;
       logic [2:0] oldest_wanted;
 
       for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_want
@@ -384,12 +406,13 @@ module impu_delivery
         assign oldest_wanted[class_index] = wanted[class_index] && (older_wanted == 3'd0);
       end
 
-      assign found[taker] = wanted != 3'd0;
+      assign wanted[CLASSES] = wanted[CLASS_COMPLETION];
+      assign found[taker] = wanted[CLASSES-1:0] != 3'd0;
       assign chosen[taker] = (engine_needs[bank] && wanted[engine_class]) ? engine_class
                            : oldest_wanted[CLASS_POSTED] ? 2'(CLASS_POSTED)
                            : oldest_wanted[CLASS_NONPOSTED] ? 2'(CLASS_NONPOSTED)
                            : 2'(CLASS_COMPLETION);
-      assign address[taker] = read_phase ? read_address[chosen[taker]][bank] : queue_row[bank];
+      assign address[taker] = read_phase ? class_address[chosen[taker]] : queue_row[bank];
       assign enable[taker] = read_phase ? found[taker] : queue_valid[bank];
 
       for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_for

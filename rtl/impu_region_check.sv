@@ -297,11 +297,14 @@ module impu_region_check
   logic [255:0] table_write_data;
   logic [255:0] table_read_data [8];
   logic [57:0]  lane_entry [LANES];
+  logic [57:0]  group_entry [4][GROUPS];
 
+  // The accessed word's entries are read by group, an index that covers
+  // exactly the groups, so that no value of it reads past the end.
   for (genvar entry = 0; entry < 4; entry++) begin : g_merge
     assign merged[58*entry+:58] = access_mask[entry]
                                 ? region_stage[58*entry+:58]
-                                : lane_entry[4*access_group+entry];
+                                : group_entry[entry][access_group];
   end
 
   // The code is linear, so the check bits of each entry's two sources are
@@ -325,7 +328,7 @@ module impu_region_check
       .DATA_BITS (232),
       .CHECK_BITS(9)
     ) u_table_encode (
-      .data (232'(lane_entry[4*access_group+entry]) << (58*entry)),
+      .data (232'(group_entry[entry][access_group]) << (58*entry)),
       .check(table_check)
     );
 
@@ -504,8 +507,11 @@ module impu_region_check
     logic         single_error;
     logic         double_error;
 
+    // The SRAM number is formed at three bits, which cover the eight SRAMs.
     if (PASSES > 1) begin : g_select
-      assign word = table_read_data[group*PASSES+int'(decode_pass)];
+      localparam logic [2:0] FIRST_TABLE = 3'(group * PASSES);
+
+      assign word = table_read_data[FIRST_TABLE + 3'(decode_pass)];
     end else begin : g_direct
       assign word = table_read_data[group];
     end
@@ -546,6 +552,7 @@ module impu_region_check
     assign group_pages[group] = pages;
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
       assign lane_entry[4*group+entry] = entries[entry];
+      assign group_entry[entry][group] = entries[entry];
     end
   end
 
