@@ -93,10 +93,6 @@ $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level below. Scan is held
 # off, and the chain outputs are left out of both sides.
-# Where the reference holds x (reads past the end of an array, for one),
-# synthesis picked a value of its own, so the x is taken as a don't-care.
-# Under golden_x: free the checker finds no register relation and ends
-# with no answer.
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence
 EQUIV_NETLIST ?= $(BUILD_DIR)/6_route.v
 EQUIV_BUDGET_S ?= 1800
@@ -121,8 +117,7 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  if grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/inputs/findings.txt; \
-	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [core_clk, cfg_clk]"; \
 	  echo "control_rule: off"; \
@@ -132,6 +127,7 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  echo "unset_registers: chosen_after_reset"; \
 	  echo "hints: ['inputs/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(NUM_THREADS)"; \
 	  echo "report_json: report.json"; \
 	} > $(EQUIV_DIR)/job.yaml
 	@cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
