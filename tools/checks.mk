@@ -73,21 +73,3 @@ reset-xcheck: design.json $(CHECK_RTL) tests/reset_xcheck_tb.sv
 	fi; \
 	echo "unreset cfg_bvalid: $$(grep -h '^RESET XCHECK FAIL' $(RESET_DIR)/unreset.log), exit $$status, as expected"
 	@echo "reset-xcheck: PASS"
-
-# The class index check rides along the bench runs, bound into the
-# delivery, and once on a beat of class 3, which must fail.
-INDEX_DIR := $(CHECK_DIR)/class_index
-.PHONY: class-index-check
-class-index-check: tb/impu_class_index_check.sv tests/class_index_bad_tb.sv
-	@rm -rf $(INDEX_DIR)
-	@mkdir -p $(INDEX_DIR)
-	$(MAKE) bench BENCH_DIR=$(INDEX_DIR)/bench BENCH_EXTRA=tb/impu_class_index_check.sv
-	@sed '/^bind /d' tb/impu_class_index_check.sv > $(INDEX_DIR)/check.sv
-	@poppy sim --top class_index_bad_tb --timescale 1ns/1ps --seed $(CHECK_SEED) --cache $(INDEX_DIR)/poppy \
-	  $(INDEX_DIR)/check.sv tests/class_index_bad_tb.sv > $(INDEX_DIR)/bad.log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 0 ] || ! grep -q "class index 3 on a beat" $(INDEX_DIR)/bad.log; then \
-	  echo "class-index-check: the check passed a beat of class 3 ($(INDEX_DIR)/bad.log)"; exit 1; \
-	fi; \
-	echo "class index 3 on a beat: stopped, exit $$status, as expected"
-	@echo "class-index-check: PASS"

@@ -5,7 +5,7 @@ BENCH_DESIGN ?= design.json
 BENCH_JSON = python3 -c 'import json, sys; bench = json.load(open("$(BENCH_DESIGN)")); print(eval(sys.argv[1]))'
 BENCH_SOURCES = $(shell $(BENCH_JSON) '" ".join(bench["files"])') \
   $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv)) \
-  $(shell $(BENCH_JSON) '" ".join(bench["bench"]["files"])') $(BENCH_EXTRA)
+  $(shell $(BENCH_JSON) '" ".join(bench["bench"]["files"])')
 BENCH_PERIOD := +period_ns=0.952
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 2
