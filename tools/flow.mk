@@ -101,15 +101,16 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/inputs
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+# reference, netlist copy and job file in folder $(1) for netlist $(2)
+define equivalence_job
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp -r $(SYNTH_DIR)/stages $(1)/inputs/stages
 	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
-	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	  --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(RTL_FILES) \
+	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	perl -0pe 's/(module $(DESIGN_TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/; s/^(\s*)output(\s+\[\d+:0\]\s+scan_out\s*;)/$$1wire$$2/m' \
-	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
+	  $(2) > $(1)/inputs/netlist.v
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -129,7 +130,12 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "threads: $(NUM_THREADS)"; \
 	  echo "report_json: report.json"; \
-	} > $(EQUIV_DIR)/job.yaml
+	  echo "trace_vcd: difference.vcd"; \
+	} > $(1)/job.yaml
+endef
+
+equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
+	$(call equivalence_job,$(EQUIV_DIR),$(EQUIV_NETLIST))
 	@cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; \
 	tail -3 $(EQUIV_DIR)/eqcheck.log; \
@@ -138,3 +144,31 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	else echo "equivalence: exit $$status, not proved"; exit 1; fi
 
 .PHONY: equivalence
+
+# The same job on a copy of the netlist with one gate changed before the
+# tx_hdr_abort register. It passes only when eqcheck exits 1 and its report
+# names a failing compare point with a counterexample (the witness and the
+# trace). No answer (exit 2) fails, as a proof would.
+PLANTED_DIR = $(realpath $(BUILD_DIR))/planted
+PLANTED_REGISTER ?= u_delivery.tx_hdr_abort
+PLANTED_REPORT = import json, sys; \
+  report = json.load(open("report.json")); \
+  points = [d for d in report["comparison"]["differences"] if d["frames"] > 0 and d["witness"]]; \
+  print("\n".join("compare point %s differs in frame %d" % (d["golden"], d["frames"]) for d in points)); \
+  sys.exit(report["verdict"] != "NOT-EQUIVALENT" or not points)
+
+equivalence-planted: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v tests/cases/planted_gate.py
+	rm -rf $(PLANTED_DIR)
+	mkdir -p $(PLANTED_DIR)
+	python3 tests/cases/planted_gate.py $(EQUIV_NETLIST) $(PLANTED_DIR)/netlist.v $(PLANTED_REGISTER)
+	$(call equivalence_job,$(PLANTED_DIR)/equivalence,$(PLANTED_DIR)/netlist.v)
+	@cd $(PLANTED_DIR)/equivalence && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; \
+	tail -3 eqcheck.log; \
+	if [ $$status -ne 1 ]; then echo "equivalence-planted: exit $$status, the changed gate was not caught"; exit 1; fi; \
+	python3 -c '$(PLANTED_REPORT)' \
+	  || { echo "equivalence-planted: exit 1 without a failing compare point and its witness in report.json"; exit 1; }; \
+	test -s difference.vcd || { echo "equivalence-planted: no counterexample trace"; exit 1; }; \
+	echo "equivalence-planted: caught, exit 1, trace in $(PLANTED_DIR)/equivalence/difference.vcd"
+
+.PHONY: equivalence-planted
