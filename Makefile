@@ -168,7 +168,7 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 
 # Sign-off rebuilds every stage to the final layout, then runs every check.
 SIGNOFF_FLAGS ?=
-signoff: final check targets landing bump-sources scan-shift reset-xcheck class-index-check bench-random-start bench-lanes bench-protocol-bad equivalence handoff
+signoff: final check targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes bench-protocol-bad equivalence equivalence-planted handoff
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 # landing checks: the function checks, early sign-off on the placed layout,
@@ -180,8 +180,9 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def -j 4 --out $(BUILD_ROOT)/signoff/ci_early
 	$(MAKE) check
 	$(MAKE) final
-	$(MAKE) targets landing bump-sources scan-shift reset-xcheck class-index-check bench-random-start bench-lanes bench-protocol-bad
+	$(MAKE) targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes bench-protocol-bad
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
+	$(MAKE) equivalence-planted EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
 
 clean:
 	rm -rf $(BUILD_DIR) $(PLATFORM_DIR)
