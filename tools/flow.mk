@@ -94,7 +94,7 @@ $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
 # it runs in the real folder with its inputs one level below. Scan is held
 # off, and the chain outputs are left out of both sides.
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence
-EQUIV_NETLIST ?= $(BUILD_DIR)/6_route.v
+EQUIV_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN_TOP).v
 EQUIV_BUDGET_S ?= 1800
 EQUIV_LIBS = $(shell cat $(PLATFORM_DIR)/liberty_slow.txt)
 comma := ,
