@@ -50,11 +50,10 @@ proc extract_routes {spef} {
 }
 
 # misses left on the extracted routes
-# Hold counts as missed below the ECO's own margin, because sign-off's
-# extraction read one SRAM input 2.7 ps worse than this one (fourth run).
+# Setup and hold count as missed below the ECO's own margins.
 proc timing_misses {} {
   set misses 0
-  if {[sta::worst_slack_cmd max] < 1e-12 * $::setup_slack_margin} {
+  if {[sta::worst_slack_cmd max] < 1e-12 * $::eco_setup_slack_margin} {
     incr misses
   }
   if {[sta::worst_slack_cmd min] < 1e-12 * $::eco_hold_slack_margin} {
@@ -146,7 +145,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   if {$misses > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-    repair_timing -setup -setup_margin $setup_slack_margin {*}$repair_options
+    repair_timing -setup -setup_margin $eco_setup_slack_margin {*}$repair_options
     repair_timing -hold -hold_margin $eco_hold_slack_margin {*}$repair_options
   }
 

@@ -66,9 +66,12 @@ set setup_slack_margin 0
 # tree is built, so a margin above the estimate's error buys a buffer on
 # nearly every scan input.
 set hold_slack_margin 4
-# The ECO on the routed database repairs hold to a wider margin, because
-# sign-off's extraction read the fast corner up to 3 ps worse than ours
-# and left +2.0 ps (fifth sign-off run).
+# The ECO on the routed database repairs to margins of its own. Sign-off's
+# extraction read the fast corner up to 3 ps worse than ours and left
+# +2.0 ps of hold (fifth sign-off run), and the final stage's extraction
+# read setup 0.5 ps worse than the ECO's last round, which had stopped at
+# +0.2 ps with no margin.
+set eco_setup_slack_margin 10
 set eco_hold_slack_margin 10
 set slew_margin 20
 set capacitance_margin 20
