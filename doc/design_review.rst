@@ -1,11 +1,11 @@
 IMPU design review
 ==================
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part
-in it. They worked concrete cases through it and recomputed its budgets. Cases R1 to R15 came from
-the first review and were fixed in the plan. Cases S1 to S5 came from the second review of the fixed
-plan and were settled by the rules in *IMPU specification*, Decisions. Every case names the bench
-run, model or flow run that covers it.
+Each finding below is a concrete case that the plan failed before any design work began, when it
+was worked through step by step against the requirements and its budgets were recomputed. Findings
+R1 to R15 were fixed in the plan. Findings S1 to S5 are behaviours that the fixed plan still left
+undefined, and they are settled by the rules in *IMPU specification*, Decisions. Every finding
+names the bench run, model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ run, model or flow run that covers it.
      - A 25 um lane channel is 63% full and takes 2,048 pins from both sides on the same tracks.
      - medium
      - Lane channels are 40 um (39%), and the AXI slave and fault log move to the east strip.
-     - floorplan run and check, lane channel density and congestion in runs/
+     - floorplan run and check, lane channel density and congestion in the run records
    * - R14
      - With checkerboard bumps both rails share each bump column, so one M7 strap per column cannot
        take its feed points.

@@ -4,9 +4,8 @@ IMPU integration notes
 ``impu`` is the inbound memory-protection unit that sits between a PCIe root-port controller and
 the SoC fabric bridge. The chip team receives it as one hardened block on ASAP7 with nothing above
 M7, 239.76 um wide and 287.82 um tall, with 20 SRAM macros, 8 region lanes (``LANES`` = 8) and a
-1.05 GHz core clock. These notes say how to place, clock, reset, power and test it. What the block
-does at its ports is specified in *IMPU interface*, and the plan behind its layout in *IMPU
-specification*.
+1.05 GHz core clock. What the block does at its ports is specified in *IMPU interface*, and the
+reasons for its layout are in *IMPU specification*.
 
 The block is not signed off. Its last whole sign-off run, the fifth (``signoff run signoff/impu.toml
 -j 6 --record`` on the layout of commit 1f5ed8b), ended SIGNOFF OPEN. 27 checks passed, and the one

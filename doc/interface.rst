@@ -1,10 +1,10 @@
 IMPU interface
 ==============
 
-The IMPU is seen from four sides: the ingress channel from the PCIe controller (west), the egress
+The IMPU has four interfaces: the ingress channel from the PCIe controller (west), the egress
 channel to the fabric bridge (east), the AXI4-Lite configuration port with its interrupt (north), and
-the clock, reset and scan pins (south). Everything a bench needs to check the block is given here. Any
-behaviour that this page does not fix is free, and a checker must accept every outcome it allows.
+the clock, reset and scan pins (south). A bench can check the block from the rules below alone. Any
+behaviour that they do not fix is free, and a checker must accept every outcome that they allow.
 
 Conventions
 -----------
@@ -329,17 +329,16 @@ Reference timing
 Latency is counted from the cycle in which a header is in the ingress register (the cycle after it
 is at the ``rx_hdr`` pins) to the cycle in which its first beat, or its header without data, is at
 the ``tx_`` pins. At every supported lane count, with no contention and credits present, it is at
-most 14 cycles. With 32
-lanes the block takes one request and 512 payload bits a cycle without limit; with *L* lanes it
-takes one lookup every 32/*L* cycles.
+most 14 cycles. With 32 lanes the block takes one request and 512 payload bits a cycle without
+limit, and with *L* lanes it takes one lookup every 32/*L* cycles.
 
 SEC-DED codes
 -------------
 
 All codes are extended Hamming codes with check bits computed as even parity over fixed sets of
 data bits. For a code with *r* Hamming bits, data bits are placed in order at the positions 1, 2, 3,
-... of the codeword that are not powers of two; Hamming bit *j* is the parity of the data bits whose
-position has bit *j* set; the overall bit is the parity of all data and Hamming bits.
+... of the codeword that are not powers of two. Hamming bit *j* is the parity of the data bits whose
+position has bit *j* set, and the overall bit is the parity of all data and Hamming bits.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +545,6 @@ staging registers, and ``cfg_irq`` is 0. While the slave is in reset it accepts 
 gives no response. An access that the core domain was carrying out completes there, but its
 response is not given. Traffic, protection and the fault log go on.
 
-An access to a core register that meets a core reset answers SLVERR: it is refused if ``rx_active``
+An access to a core register that meets a core reset answers SLVERR. It is refused if ``rx_active``
 is 0 when it reaches the core domain, and answered SLVERR if the core reset starts before it
 completes. A write so answered may or may not have taken effect.

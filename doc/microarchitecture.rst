@@ -1,10 +1,10 @@
 IMPU microarchitecture
 ======================
 
-This page gives the signals between the units of ``impu`` and what each unit promises on them. The
-port lists stand in ``rtl/impu.sv``. All signals are on ``core_clk`` unless they belong to the AXI
-side of ``impu_config``, and every unit takes the synchronous, active-high ``reset`` of its domain.
-A "pulse" is 1 for one cycle per event.
+The units of ``impu`` talk over the signals below, and each unit keeps the promises given for
+them. The port lists are in ``rtl/impu.sv``. All signals are on ``core_clk`` unless they belong to
+the AXI side of ``impu_config``, and every unit takes the synchronous, active-high ``reset`` of its
+domain. A "pulse" is 1 for one cycle per event.
 
 Core state
 ----------
@@ -22,7 +22,7 @@ Ingress to lookup and delivery
 
 The ingress registers the pins (cycle 0) and ignores transfers while ``core_active`` is 0. In cycle 1
 it decodes the header and computes the first and last page and the range fault, and it encodes the
-beat's eight (72,64) check bytes; its outputs are registered.
+beat's eight (72,64) check bytes. Its outputs are registered.
 
 * ``descriptor_*``: one pulse per TLP in arrival order, with class, header, beat count (0 to 64),
   ``descriptor_checked`` (0 for completions) and ``descriptor_sequence``, an 8-bit arrival number.
@@ -45,14 +45,15 @@ bypasses an empty queue. It issues one lookup every 32/``LANES`` cycles at most,
 as one ``context_*`` pulse with ``context_found``, ``context_id`` and the first fault that it has
 found in this order: ``DISABLED``, ``UNSUPPORTED``, ``TABLE_ECC``, ``NO_CONTEXT``, ``RANGE``
 (``context_faulted`` 1). Configuration accesses to the stream SRAM (``stream_*``) are served between
-lookups: a request is held until ``stream_done``, which carries the read fields for a read.
+lookups, and a request is held until ``stream_done``, which carries the read fields for a read.
 
 ``impu_region_check`` reads the context's eight region words, corrects them, and registers them with
 the request's page pair at the lanes. Each ``impu_region_lane`` tests one entry for containment,
 overlap and permission, and the gather reduces the lanes to one ``verdict_*`` pulse per lookup, in
-lookup order, with the class and pass. A fault of the stream step other than ``RANGE`` is final; a
-region word with an uncorrectable error then gives ``TABLE_ECC``; then ``RANGE``; then ``PARTIAL``,
-``PERMISSION`` and ``NO_REGION``. A blocked request gives one ``lookup_record_valid`` pulse.
+lookup order, with the class and pass. A fault of the stream step other than ``RANGE`` is final.
+Otherwise a region word with an uncorrectable error gives ``TABLE_ECC``, and after it come
+``RANGE``, ``PARTIAL``, ``PERMISSION`` and ``NO_REGION`` in that order. A blocked request gives one
+``lookup_record_valid`` pulse.
 
 Configuration accesses to the region SRAMs (``region_*``) raise ``table_busy``, wait until no lookup
 is in flight, and then read one entry (``region_commit`` 0) or commit the staged entries of group
@@ -65,10 +66,11 @@ Delivery
 ``impu_delivery`` keeps a descriptor FIFO per class (32 posted, 32 non-posted, 16 completion) and a
 ring of beat slots per class in the buffer (posted 256 slots in rows 0 to 127, non-posted 64 in rows
 128 to 159, completion 192 in rows 160 to 255). Slot *s* of a class lies in row base + *s*/2 and in
-bank *s* mod 2. A verdict applies to the oldest descriptor of its class still waiting for one;
-unchecked descriptors pass at once. The egress, its prefetch and the ordering rules are in the
-specification. ``oldest_valid`` and ``oldest_sequence`` give the arrival number of the oldest TLP
-still in the block, for the sync register. A poisoned beat gives one ``egress_record_valid`` pulse.
+bank *s* mod 2. A verdict applies to the oldest descriptor of its class still waiting for one, and
+unchecked descriptors pass at once. The egress, its prefetch and the ordering rules are in *IMPU
+specification*, Buffer banks and class queues, and in Ordering. ``oldest_valid`` and
+``oldest_sequence`` give the arrival number of the oldest TLP still in the block, for the sync
+register. A poisoned beat gives one ``egress_record_valid`` pulse.
 
 Fault log and configuration
 ---------------------------

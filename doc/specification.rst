@@ -17,12 +17,11 @@ cross every unit, so a partition would put its budgets right on them. Because th
 flat timing is the sign-off timing and no budget is shared out between levels.
 
 Everything seen at the pins and registers is specified in *IMPU interface*, and the contracts between
-the units in *IMPU microarchitecture*. This page gives the plan behind them: the pipeline, the
-memories, the floorplan, the power and clock structure, the budgets and the verification.
+the units in *IMPU microarchitecture*.
 
 RTL freeze: commit 88ca92e. The first whole sign-off run called for no RTL change, and the bench
 covers at least 90% of the RTL's lines and branches. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a design review finding or a failing test.
 
 Clocks and modes
 ----------------
@@ -310,7 +309,7 @@ saw a bank queue hold more than two beats at one beat a cycle in, so each bank h
 (the first plan had four).
 
 In each read slot each bank reads one half row, and the two halves may belong to different rows and
-classes. The bank model showed that one prefetched beat per class loses the rate: with posted writes
+classes. The bank model showed that one prefetched beat per class loses the rate. With posted writes
 and completions alternating in phase, both classes want the same bank in every read slot, and a lone
 completion inside a posted stream can wait without bound. Egress therefore keeps one prefetch
 register per class and bank, and can take a beat straight from the bank output in the cycle after
@@ -527,8 +526,8 @@ their pins.
 Decisions
 ---------
 
-The second design review asked for these rules to be settled. The RTL and the testbench follow
-them.
+These rules settle findings S1 to S5 of *IMPU design review*, and the RTL and the testbench
+follow them.
 
 1. When ``rx_active`` falls, the controller abandons every TLP it has started, and the first transfer
    after ``rx_active`` rises is a new header. Without this, the rest of a TLP cut by a core reset
@@ -553,11 +552,11 @@ Before the RTL of ``impu_delivery``, two Murphi models are run with ``make model
 ordering model works at the message level and checks the class queues, the ordering rules and the
 credits, with any message that a state does not expect counted as an error. The bank model follows
 the two banks' write and read slots and the egress prefetch cycle by cycle, with the stalls and
-bypasses of this plan. Both check data, order and deadlock at the smallest size at which requests
-collide. Their findings are in `Buffer banks and class queues`_, and each counterexample that they
-gave is a case of the bench. The ordering model returns credits as one message when space is freed,
+bypasses that this specification states. Both check data, order and deadlock at the smallest size
+at which requests collide. Their findings are in `Buffer banks and class queues`_, and each
+counterexample that they gave is a case of the bench. The ordering model returns credits as one message when space is freed,
 allows one core reset a run, carries no data for non-posted requests and leaves out SEC-DED, error
-injection and fault records; the bank model stands in for the lookup with a fixed verdict delay and
+injection and fault records. The bank model stands in for the lookup with a fixed verdict delay and
 leaves out credits and the data itself.
 
 The testbench has twelve runs. The workload run sends posted writes of ``32/LANES`` beats, one every
@@ -602,9 +601,9 @@ latency exceeds 24 cycles. It also gives the activity for power.
    * - mixed
      - reads, multi-beat writes and completions for ordering and latency, not for the rate
 
-Mixed traffic does not serve the rate: a correct design gives less than one request a cycle on it.
-``make bench`` runs the twelve at the built 8 lanes, and ``make bench-lanes`` runs them at 16 and 32
-lanes (see `Lane count`_).
+Mixed traffic does not serve the rate, because a correct design gives less than one request a
+cycle on it. ``make bench`` runs the twelve at the built 8 lanes, and ``make bench-lanes`` runs
+them at 16 and 32 lanes (see `Lane count`_).
 
 Every run also carries a monitor of the ingress protocol (*IMPU interface*, Ingress channel) on the
 rx pins. It follows the TLP in progress from the headers that it sees, and fails the run on a beat
@@ -628,8 +627,8 @@ Results
 -------
 
 The rate, payload and latency figures come from ``make bench`` and ``make bench-lanes`` on the RTL of
-commit 43a8fa0. The others come from sign-off's fifth whole run (layout of commit 1f5ed8b; see the
-runs folder for each run).
+commit 43a8fa0. The others come from sign-off's fifth whole run (layout of commit 1f5ed8b), and
+every run has its own record in the runs folder.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ commit 78a28f5.
 The lanes are a small part of the block. Most of the flops sit in the descriptor queues (80
 entries with their headers), the lookup queue (64 entries) and the buffer's bank queues and
 prefetch registers, which do not scale with the lanes, so 8 lanes take 14% off the count rather
-than the 45% that the plan expected.
+than the 45% first estimated.
 
 At 8 lanes a lookup takes four cycles, so the block takes one request every four cycles. The
 bench's workload, 64-byte posted writes, then carries 128 payload bits a cycle, while the

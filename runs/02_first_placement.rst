@@ -18,12 +18,12 @@ was reworked (commit 86c8f20): each descriptor queue keeps a registered head wit
 pointers, each bank's read is worked out for every class that may take it and selected late, read
 rows are kept as absolute addresses, and the pick chooses among values prepared from the heads.
 Behaviour, latency and rate were unchanged on the delivery's unit bench. Placed WNS went to -94 ps
-(TNS -1.52 ns, 49 endpoints); what was left were port registers far from their pins and the egress
+(TNS -1.52 ns, 49 endpoints). What was left were port registers far from their pins and the egress
 syndrome check.
 
 The placement stage then got a setup repair after its design repair (commit 4f14aa0), which sizes
-and buffers those paths. Placed WNS is +49 ps with no failing endpoint, within the issue's bound of
--48 ps. The same stage on the later floorplans gave +32 and +29 ps.
+and buffers those paths. Placed WNS is +49 ps with no failing endpoint, within the -48 ps
+allowed at placement. The same stage on the later floorplans gave +32 and +29 ps.
 
 Lane channels after placement (cell density, commit c9393c2): 0.32 to 0.54 in the 40 um lane
 channels, 0.52 to 0.60 in the 14 um row channels (``4_place_channels.rpt``).

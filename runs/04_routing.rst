@@ -14,8 +14,8 @@ that crosses the bank columns, whose macros block M2 and M4, and the router's su
 
 Two clusters sat at the south edge inside the row channels, where the clock, reset and scan pins
 had been placed. Those pins moved to the ingress and east strips (commit 1109f59). Cutting the M6
-reserve to 10% was tried on the clock-tree database and rejected: it removed the reserve edges but
-put 7.2% of the die above what detailed routing can fill (against 0.0% at 25%). The reserve stays
+reserve to 10% was tried on the clock-tree database and rejected, because it removed the reserve edges
+but put 7.2% of the die above what detailed routing can fill (against 0.0% at 25%). The reserve stays
 at 25%, the router still stops on any gcell over its full capacity, and detailed routing starts
 only when the router's routability check on a copy of the routes passes. The last global route
 leaves 177 edges one track into the reserve and passes that check.

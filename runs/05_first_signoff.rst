@@ -3,7 +3,7 @@ First sign-off run
 
 The first whole run of the sign-off command (``signoff run signoff/impu.toml -j 4``) took the
 layout of commit a4449a0. It was stopped after 40 minutes, in DRC, once the findings below had
-called for a new layout; the checks it had finished:
+called for a new layout. These are the checks that it had finished:
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Causes and fixes, each in the commit named:
 
 * Grid, LVS, macros and IR: the grids of data banks 2 and 3 and of both check banks were islands,
   because no fed M7 pair crossed their columns. A second set of M7 pairs runs halfway between the
-  bump columns (fc82bc4). The flow's own ``check_power_grid`` had not been run on the layout; the
+  bump columns (fc82bc4). The flow's own ``check_power_grid`` had not been run on the layout. The
   final stage now counts supply nets in pieces for the landing check.
 * Routing: the derived technology kept V9 and the pad layer, and the router checker refuses a cut
   layer with no via. Both now go with M9 (a765772).
@@ -45,10 +45,10 @@ Causes and fixes, each in the commit named:
 * Shift-mode reset hold: the shift constraints now time the resets as asynchronous inputs, as the
   functional ones do (28fa136).
 * Port buffer: the chain reorder after the tree connected each chain's first flop to the scan input
-  port itself, bypassing the port buffer; it now keeps the buffer (28fa136).
+  port itself, bypassing the port buffer. It now keeps the buffer (28fa136).
 * Crossings: the shift-mode entry is gone (a765772).
 
 The DRC windows that had finished showed markers of rules that stock blocks also break
 (V5.M6.AUX.2, V4.M5.AUX.2, M4.S.5, LIG.S.4-5 and others) and a few of rules that they do not
 (M4.W.5 and M4.S.2 at region-table and bank pin edges, M2.A.1 and GCUT.AUX.1 in the lane
-channel); the next run judges them.
+channel). The next run judges them.

@@ -5,7 +5,7 @@ The static drop is the one check that the layout fails. The second sign-off run 
 and 31.6% on VSS against 3%, with 137 mW at the workload (87 mW of it in the SRAMs, which the
 sign-off command counts as their Liberty power plus the limit file's estimates).
 
-The first cause was found in the drop map: with an M7 pair every 20 um, the first and third row
+The first cause was found in the drop map. With an M7 pair every 20 um, the first and third row
 channels and some bank columns had no pair above them, so their cells reached M7 only through up to
 170 um of 0.12 um M5 straps. Pairs every 10 um (commit b901dc9) put a pair over every
 channel and bank column. The same check on a trial build of that grid (``signoff run ... --only
@@ -51,7 +51,7 @@ The tile map above pointed at the buffer row, and a study of candidate grids fou
 rebuilt the grid under the routed cells of the third run's layout with each candidate, gave every
 instance the power of the third run's workload (plus the limit file's SRAM estimates), fed each
 rail at the bump points, and solved the drop with the same layer resistances that sign-off reads.
-The study is a scratch script, not part of the flow; it read 25.4% for the grid in place, against
+The study is a scratch script, not part of the flow. It read 25.4% for the grid in place, against
 sign-off's 25.6%. Removing the banks' own grid alone took it to 5.8%. That grid stopped its M6 at
 the bank halos, so the row channel between the first two bank columns (x 104 to 118 um) reached
 M7 only beyond the banks' far ends, 170 um away. The worst cells of the third run sat in that channel.

@@ -3,7 +3,7 @@ Third sign-off run
 
 The third whole run (``signoff run signoff/impu.toml -j 6 --record``, 52 minutes) took the layout of
 commit b901dc9, with M7 pairs every 10 um. It wrote ``runs/signoff.csv``, the figures that later
-runs are held to. 25 checks passed; the IR drop and the payload goal stand open as listed, and one
+runs are held to. 25 checks passed. The IR drop and the payload goal stand open as listed, and one
 slack item failed:
 
 ::
@@ -54,6 +54,6 @@ the mean arrival of both trees, and once routed the ``cfg_clk`` tree arrived 30 
 ``core_clk`` tree at SS, although the tree stage had balanced the two within 4 ps on its
 placement estimate. The functional repair times those inputs against the ``cfg_clk`` tree's own
 mean and did not see the difference. The tree stage now repairs the ``cfg_`` inputs' hold with
-20 ps of guard (commit 5ad6ea9); on a trial build the flow's own shift-mode report at FF reads
+20 ps of guard (commit 5ad6ea9). On a trial build the flow's own shift-mode report at FF reads
 +3.5 ps worst, against -16.9 ps on this run's layout by the same script. No sign-off run has been
 made on that layout yet.

@@ -3,7 +3,7 @@ Fourth and fifth sign-off runs
 
 Both runs are whole (``signoff run signoff/impu.toml -j 6 --record``) and both are on the second
 power grid, one mesh over the cells and the SRAMs with M7 bundles under the bumps (see
-`IR drop <07_ir_drop.rst>`_). The fourth took the layout of commit 137a462 and the fifth that of
+the run record *IR drop*). The fourth took the layout of commit 137a462 and the fifth that of
 commit 1f5ed8b, whose only layout change is the ECO stage of commit 6acc431.
 
 The fourth run met the IR limit on both rails and shift-mode hold at the ``cfg_`` inputs, and
@@ -85,8 +85,8 @@ limit that misstates the requirements (it assumes 32 lanes):
      - 100% / 95%
      - 100% / 95%
 
-The worst hold path of the fifth run is still at an SRAM data input, by 2.0 ps at FF in both modes;
-sign-off's extraction reads such paths about 3 ps worse than the flow's, which the ECO's margin
+The worst hold path of the fifth run is still at an SRAM data input, by 2.0 ps at FF in both modes.
+Sign-off's extraction reads such paths about 3 ps worse than the flow's, which the ECO's margin
 covers with 1 ps to spare. The shift-mode hold at the ``cfg_`` inputs, 13.9 ps short in the third
 run, is met since the tree stage's guard of commit 5ad6ea9. The SLVT share rose to 6.7% of
 instances with the ECO's cells (at most 28%, ``make targets``).
