@@ -1,4 +1,4 @@
-# Tsessebe-IMPU build: platform, synthesis, layout stages, checks and sign-off
+# Tsessebe-IMPU build
 
 DESIGN_TOP := impu
 NUM_THREADS ?= 8
@@ -13,8 +13,7 @@ SDC_FUNC := $(CURDIR)/constraints/impu_func.sdc
 SDC_SHIFT := $(CURDIR)/constraints/impu_shift.sdc
 SIGNOFF_CONFIG := signoff/impu.toml
 
-# hand-off views: GDS, abstract, timing models and constraints of both
-# modes, netlist, parasitics and pin order
+# hand-off views
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -130,8 +129,7 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# README picture: the final layout's cells shaded by unit, with the SRAMs,
-# pins and supply straps
+# README picture of the final layout, cells shaded by unit
 picture: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	@mkdir -p $(LOG_DIR)
 	DEF=$< IMAGE=runs/impu_units.png PLATFORM_DIR=$(PLATFORM_DIR) openroad -python -exit scripts/picture_units.py \
@@ -145,7 +143,7 @@ targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 
 # The feed points in the sign-off configuration come from the bump map and
-# the final layout's M7 straps; this fails when the committed ones differ.
+# the final layout's M7 straps. The target fails when the committed ones differ.
 bump-sources: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	python3 scripts/bumps.py $< -o $(BUILD_DIR)/bump_sources.toml
 	@grep '^sources\.' $(BUILD_DIR)/bump_sources.toml > $(BUILD_DIR)/bump_sources.new
@@ -171,9 +169,7 @@ SIGNOFF_FLAGS ?=
 signoff: final check targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes bench-protocol-bad equivalence equivalence-planted handoff
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
-# landing checks: the function checks, early sign-off on the placed layout,
-# the project's checks, the flow through routing and equivalence of the
-# final netlist with the RTL
+# checks of every landing
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_ROOT)/signoff/ci_function
 	$(MAKE) place

@@ -1,4 +1,4 @@
-# Clock tree: trees for core_clk and cfg_clk, SRAM clocks, repair at both corners
+# Clock tree
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $env(BUILD_DIR)

@@ -1,4 +1,4 @@
-# ECO: incremental repair of the last setup, hold, slew and router misses on the routed database
+# ECO repair on the routed database
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $env(BUILD_DIR)

@@ -1,4 +1,4 @@
-# Final: fill, supplies, hand-off files and the last timing report
+# Final database
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $env(BUILD_DIR)

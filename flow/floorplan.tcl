@@ -1,4 +1,4 @@
-# Floorplan: outline, macro rows, taps, keep-outs, pins and the scan swap
+# Floorplan
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir scan.tcl]
@@ -216,7 +216,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site [$site getName]
 
   # region tables, north edge
-  # Columns of two face each other across a lane channel: the pins are on
+  # Columns of two face each other across a lane channel. The pins are on
   # the west edge of each macro, so the west column of a pair is mirrored.
   set north_top [on_track [lindex $region_tables 0] [expr {$core_height - $region_height}] down]
   set north_bottom [on_track [lindex $region_tables 0] [expr {$north_top - $stack_gap - $region_height}] down]
@@ -238,7 +238,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
   # buffer banks and stream table, south edge
   # Data banks pair up across 14 um row channels with their pins facing
-  # in; the check banks close the row and face the last channel. The stream
+  # in. The check banks close the row and face the last channel. The stream
   # table backs onto the first bank column with its pins towards ingress.
   place_at $stream_table $south_row_start [on_track $stream_table 0.0 up] R0
   set x [expr {$south_row_start + $stream_width}]
@@ -358,12 +358,12 @@ for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pit
 }
 # The grid has no M3 or M4 straps, and the macros block both layers, so
 # pins on them are clear of the straps as long as they stay off the
-# macros: the north pins keep to the lane channel east of the third
+# macros. The north pins keep to the lane channel east of the third
 # region column, and the south pins to the two strips beside the banks.
 place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance $pin_margin {*}$excluded
 
 # scan flops
-# Every plain flop becomes its mux-D twin now; the chains are stitched by
+# Every plain flop becomes its mux-D twin now. The chains are stitched by
 # location after the first global placement.
 set swapped [scan_swap $block scan_en]
 puts "floorplan: $swapped flops swapped for scan flops"

@@ -1,6 +1,4 @@
-# Timing view of the final layout for one mode and corner, or the
-# constraints of one mode (MODE = func or shift, VIEW = timing with
-# CORNER = slow, typical or fast, or VIEW = constraints)
+# Hand-off timing model of one mode and corner, or the constraints of one mode
 
 set build_dir $env(BUILD_DIR)
 set handoff_dir [file join $build_dir handoff]

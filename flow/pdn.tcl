@@ -1,4 +1,4 @@
-# Power grid: rails, straps and the M7 bundles under the bumps
+# Power grid
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $env(BUILD_DIR)
@@ -25,7 +25,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 2 um west of the centre and a five-wire VDD strap 2 um east, and a bump
 # lands on every wire of its own net's strap. Three-wire pairs run between
 # the columns every 10 um. One M6 and M7 mesh covers the cells and the
-# SRAMs alike: a separate grid over the buffer banks left the row channel
+# SRAMs alike. A separate grid over the buffer banks left the row channel
 # between them tied to M7 only at the banks' far ends (over 200 mV of drop).
 set bump_pitch 40.0
 set bump_first 20.0
@@ -74,7 +74,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
-# Their supply pins are horizontal M4 bars; the core's M5 straps cross them.
+# Their supply pins are horizontal M4 bars, which the core's M5 straps cross.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid sram -layers {M4 M5}
 

@@ -1,4 +1,4 @@
-# Placement: global placement, scan stitching, repair and legalization
+# Placement
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir scan.tcl]

@@ -1,4 +1,4 @@
-# Routing: global route, repair on the routes, antennas, detailed route
+# Routing
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $env(BUILD_DIR)

@@ -24,7 +24,7 @@ set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
 set_wire_rc -clock -layer M5
 
 # Routed wires are extracted with the kit's pattern rules, as sign-off
-# extracts them; without a rules file the estimate of the layers' heights
+# extracts them. Without a rules file the estimate of the layers' heights
 # left hold 6 ps better than sign-off found it.
 set extraction_rules [file join $env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
 
