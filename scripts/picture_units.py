@@ -1,4 +1,4 @@
-# Units picture of a placed or routed DEF: cells shaded by unit, SRAMs, pins and supply straps
+# Layout picture of a DEF with the cells shaded by unit
 # usage: DEF=... IMAGE=... PLATFORM_DIR=... openroad -python -exit scripts/picture_units.py
 
 import collections

@@ -31,7 +31,7 @@ proc write_file {path text} {
 # technology LEF without M8, M9, V7 and V8
 # Layers go by name, vias and via rules by any layer they use. V9 joins M9
 # to the pad layer, so it goes with M9, and the pad layer above is then
-# joined to nothing; the router refuses a stack with a cut layer that has
+# joined to nothing. The router refuses a stack with a cut layer that has
 # no via, so both go. Everything else is kept as the kit has it, so its
 # decks apply.
 set removed_layers {M8 M9 V7 V8 V9 Pad}

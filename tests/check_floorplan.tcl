@@ -1,6 +1,6 @@
-# Floorplan and scan targets, held against the floorplan and placed DEFs
-# Runs in OpenROAD with PLATFORM_DIR set. The placed DEF is DEF, else
-# BUILD_DIR/4_place.def, and the floorplan DEF lies beside it.
+# Floorplan and scan targets on the floorplan and placed DEFs
+# usage: [DEF=...] PLATFORM_DIR=... openroad -no_init -exit tests/check_floorplan.tcl
+# DEF defaults to BUILD_DIR/4_place.def, and 2_floorplan.def is read from beside it.
 
 if {[info exists env(DEF)]} {
   set place_def $env(DEF)
@@ -155,7 +155,7 @@ proc blocked {x0 y0 x1 y1} {
 }
 
 # Part of a macro's south or north side that faces macros at the given
-# distance; the rest of that side faces rows.
+# distance. The rest of that side faces rows.
 proc facing_span {inst side reach} {
   global macros
   set box [$inst getBBox]

@@ -170,7 +170,7 @@ if {$part eq "abstract"} {
   result [expr {[llength $differ] == 0 && $extra == 0}] \
     "abstract pins: [expr {$checked - [llength $differ]}] of $checked match the DEF in name, direction, use, layer and place, $extra more in the LEF[expr {[llength $differ] ? ", [join [lrange $differ 0 2] {; }]" : ""}]"
 
-  # pin order: every signal pin once, on its layer, at the centre of its shape
+  # pin order, every signal pin once at the centre of its shape
   set order_file [file join $handoff_dir impu_pins.txt]
   if {![file exists $order_file]} {
     result 0 "cannot read impu_pins.txt: no such file"

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Landing check of the routed layout: router violations, unrouted nets,
-unconnected supply pins, supply nets in pieces, unconstrained endpoints and
-negative slack fail,
-unless signoff/pending lists the figure under its own name."""
+"""Landing check of the routed layout's figures.
+
+A count above zero or a negative slack fails unless signoff/pending lists the
+figure under its own name."""
 
 import sys
 

@@ -1,10 +1,10 @@
-# Targets that the sign-off command does not measure: outline aspect, utilization
-# and the SLVT share of the instances.
+# Targets that the sign-off command does not measure
 # usage: DEF=... PLATFORM_DIR=... [OUTLINE=1] openroad -no_init -exit tests/check_targets.tcl
-# The specification sizes the outline at 62% utilization from the synthesized
-# netlist with its scan flops, so OUTLINE=1 holds a floorplan to that figure;
-# on a later layout the utilization, which repair and the clock tree raise,
-# is only printed.
+
+# The outline is sized at 62% utilization from the synthesized netlist with
+# its scan flops, so OUTLINE=1 holds a floorplan to that figure. On a later
+# layout, where repair and the clock tree have raised it, the utilization is
+# only printed.
 
 set aspect_target 1.2
 set aspect_tolerance 0.01
