@@ -1,7 +1,7 @@
 // PCIe inbound memory-protection unit. Requests from the controller are
 // matched to a context by requester ID and checked against that context's
-// regions while their payload waits in the buffer; passed requests leave at
-// the egress port in PCIe order, blocked ones are dropped or flagged and logged.
+// regions while their payload waits in the buffer. Passed requests leave at
+// the egress port in PCIe order. Blocked ones are dropped or flagged, and logged.
 module impu #(
   parameter int LANES = 8
 ) (
@@ -55,7 +55,7 @@ module impu #(
   output logic         cfg_irq
 );
 
-  // Only 8, 16 and 32 lanes divide the 32 regions evenly; any other value
+  // Only 8, 16 and 32 lanes divide the 32 regions evenly. Any other value
   // instantiates a module that does not exist, so elaboration stops.
   if (LANES != 8 && LANES != 16 && LANES != 32) begin : g_bad_lanes
     impu_lanes_must_be_8_16_or_32 u_stop ();

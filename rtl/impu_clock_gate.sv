@@ -1,4 +1,4 @@
-// Integrated clock gate; the test enable opens it during scan shift.
+// Integrated clock gate, opened by the test enable during scan shift.
 module impu_clock_gate (
   input  logic clk,
   input  logic enable,

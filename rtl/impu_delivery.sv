@@ -1,11 +1,11 @@
 // Delivery holds every TLP until its verdict and the ordering rules let it
 // leave. Beats of a class fill the class ring in arrival order, alternating
-// between the two banks; even cycles are write slots and odd cycles read
-// slots, and each bank reads one beat per read slot into a register of its
-// class. The egress picks the oldest class head that ordering and tx credits
-// allow, takes beats from those registers or straight from the bank in the
-// cycle after the read, and passes them through a stage register to the tx
-// flops, where their check bytes are checked.
+// between the two banks. Even cycles are write slots and odd cycles read slots,
+// in which each bank reads one beat into a register of the beat's class. The
+// egress picks the oldest class head that ordering and tx credits allow, takes
+// beats from those registers or straight from the bank in the cycle after the
+// read, and passes them through a stage register to the tx flops, where their
+// check bytes are checked.
 module impu_delivery
   import impu_pkg::*;
 (
@@ -289,7 +289,7 @@ module impu_delivery
 
   assign ready[CLASSES] = ready[CLASS_COMPLETION];
 
-  // ordering: arrival order of the class heads
+  // arrival order of the class heads
   function automatic logic arrived_before(input logic [7:0] first, input logic [7:0] second);
     logic [7:0] distance;
     distance = second - first;
@@ -307,7 +307,7 @@ module impu_delivery
   assign nonposted_before_completion = arrived_before(head_sequence[CLASS_NONPOSTED],
                                                       head_sequence[CLASS_COMPLETION]);
 
-  // egress engine: beats of the TLP in progress, sent or discarded
+  // egress engine, sending or discarding the beats of the TLP in progress
   logic [6:0]  engine_left;
   logic [1:0]  engine_class;
   logic        engine_discard;
@@ -319,9 +319,9 @@ module impu_delivery
   assign engine_busy = engine_left != 7'd0;
   assign engine_beat = engine_busy && ready[engine_class];
 
-  // Read slots: each bank reads for the class with a free register whose
-  // beats are needed first, the engine's TLP while it still has unread beats
-  // in that bank, then the oldest head. Round robin would read a completion's
+  // In a read slot each bank reads for the class with a free register whose
+  // beats are needed first. That is the engine's TLP while it still has unread
+  // beats in that bank, and otherwise the oldest head. Round robin would read a completion's
   // beat long before its turn and cost the posted stream a slot that it never
   // gets back. Serving the engine's class beyond its TLP's own beats would
   // starve a completion queued behind a stream of multi-beat writes.

@@ -96,7 +96,7 @@ module impu_delivery_queue #(
     end
   end
 
-  // Unchecked descriptors (completions) pass at once; a class is either
+  // Unchecked descriptors (completions) pass at once. A class is either
   // checked throughout or not at all, so one verdict index is enough.
   logic [DEPTH-1:0] known_next;
   logic [DEPTH-1:0] pass_next;

@@ -1,5 +1,5 @@
 // Fault log. Up to three records a cycle (lookup, refused commit, egress) enter
-// a four-entry queue, and the queue head leaves every cycle: it is protected by
+// a four-entry queue, and the queue head leaves every cycle. It is protected by
 // SEC-DED(64,57) and written into the 128-record SRAM, or dropped and counted as
 // lost when the log is full. Reads of the oldest record take the cycles in
 // which the queue is empty and answer three cycles after they are issued.

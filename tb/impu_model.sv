@@ -385,7 +385,7 @@ package impu_model;
   endclass
 
 
-  // Table versions: a request may be judged by any version from the one in force at its arrival up
+  // Table versions. A request may be judged by any version from the one in force at its arrival up
   // to the newest, because its lookup can start late.
   class impu_scoreboard;
     impu_tables versions [$];
@@ -532,7 +532,7 @@ package impu_model;
       return count;
     endfunction
 
-    // Matches a header seen at egress; returns the entry or null after reporting an error.
+    // Matches a header seen at egress and returns the entry, or null after reporting an error.
     function tlp_entry depart(logic [127:0] header, bit abort, int cycle, output string message);
       header_info_t info;
       int tlp_class;

@@ -800,7 +800,7 @@ module impu_tb;
     return (count == 0) ? WORD_CLEAN : (count == 1) ? WORD_SINGLE : WORD_DOUBLE;
   endfunction
 
-  // Applies a write to the model and returns the response that the specification gives.
+  // Applies a write to the model and returns the expected response.
   function automatic logic [1:0] model_write(logic [15:0] address, logic [31:0] data);
     impu_tables tables;
     int word;
