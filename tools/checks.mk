@@ -1,5 +1,4 @@
-# Simulator runs of the scan shift check on the final netlist and the
-# four-state reset check on the RTL. Included by the top-level Makefile.
+# Scan shift and four-state reset runs with poppy
 
 CHECK_DIR ?= $(CURDIR)/build/checks
 CHECK_THREADS ?= 4

@@ -1,6 +1,4 @@
-# Tool commands of the flow: gatesyn for synthesis, laypnr for the layout
-# stages and eqcheck for equivalence. Included by the top-level Makefile,
-# which sets the paths and the input hashes used here.
+# Synthesis, layout and equivalence with gatesyn, laypnr and eqcheck
 
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -no_init -exit -threads $(NUM_THREADS)

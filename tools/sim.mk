@@ -1,4 +1,4 @@
-# Simulator runs of the testbench with poppy. Included by the top-level Makefile.
+# Testbench runs with poppy
 
 BENCH_DIR := $(CURDIR)/build/bench
 BENCH_DESIGN ?= design.json

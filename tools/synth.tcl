@@ -1,5 +1,4 @@
-# Synthesis of the block at the slow corner with gatesyn.
-# Run through tools/flow.mk, which exports the variables read here.
+# Synthesis at the slow corner with gatesyn, from the variables that tools/flow.mk exports
 
 set platform_dir $env(PLATFORM_DIR)
 set output_dir $env(SYNTH_DIR)
