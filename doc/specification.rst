@@ -627,8 +627,8 @@ Results
 -------
 
 The rate, payload and latency figures come from ``make bench`` and ``make bench-lanes`` on the RTL of
-commit 43a8fa0. The others come from sign-off's fifth whole run (layout of commit 1f5ed8b), and
-every run has its own record in the runs folder.
+commit 9183c6c, which gave the same figures as at commit 43a8fa0. The others come from sign-off's sixth whole
+run (layout of commit 9183c6c, SIGNOFF PASS), and every run has its own record in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -663,15 +663,15 @@ every run has its own record in the runs folder.
      - floorplan run and check
    * - static IR drop, each rail (estimate)
      - at most 3%
-     - 1.91% VDD, 1.79% VSS
+     - 2.34% VDD, 2.02% VSS, at 147.9 mW on the workload run
      - sign-off
    * - SLVT share
      - at most 28%
-     - 6.7%
+     - 4.7%
      - target check on the final layout
    * - setup and hold, both modes, slow and fast corners
      - no violation
-     - setup +30.7 ps (functional, SS) and +882.8 ps (shift); hold +2.0 ps in both modes (FF)
+     - setup +9.0 ps (functional, SS) and +772.9 ps (shift), hold +5.7 ps in both modes (FF)
      - sign-off
 
 Figures that rest on the SRAM models are estimates, because their Liberty is typical only and is

@@ -156,15 +156,62 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 19,151
      - `Fourth and fifth sign-off runs <09_fourth_and_fifth_signoff.rst>`_
 
-``signoff.csv`` holds the figures of the fifth sign-off run, written by ``signoff run --record``.
+   * - workload at full data rate, bench only
+     - b140101
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Full-rate workload and the sixth sign-off run <10_full_rate_and_sixth_signoff.rst>`_:
+       R1 failed, a lone completion waited 477 cycles
+   * - partial sign-off at full rate (slack, power, ir)
+     - 39f8a06
+     - sign-off, partial
+     - +23.9
+     -
+     - +10.4
+     - 0
+     -
+     -
+     - `Full-rate workload and the sixth sign-off run <10_full_rate_and_sixth_signoff.rst>`_:
+       IR 2.74% VDD
+   * - rebuild with defined indices, ECO without setup margin
+     - 7746782
+     - GDS
+     - -0.3
+     - -0.3
+     - +12.1
+     - 0
+     - 0
+     -
+     - `Full-rate workload and the sixth sign-off run <10_full_rate_and_sixth_signoff.rst>`_
+   * - sixth sign-off run, SIGNOFF PASS
+     - 9183c6c
+     - sign-off
+     - +9.0
+     -
+     - +5.7
+     - 0
+     - 0
+     - 18,992
+     - `Full-rate workload and the sixth sign-off run <10_full_rate_and_sixth_signoff.rst>`_
+
+``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``.
+
+CI (``.ci/run``, ``make ci NUM_THREADS=8``) took 993 s on commit 7392eba, as its landing record
+gave it, and 20 min 55 s on commit 9183c6c from a fresh clone with an empty build folder and an
+empty home folder, with the sixth sign-off run going on beside it. Its final DEF and netlists were
+the same as those of the sixth run.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
-``scripts/picture.tcl`` from the DEF of the run in the last row. ``impu_units.png``, the README's
-picture, shows the same layout with each cell shaded by its unit. ``make picture``
-(``scripts/picture_units.py``) drew it from the final DEF that the flow of commit d202bac built,
-whose layout inputs are those of 1f5ed8b. Only registers and SRAMs keep their unit in their names,
-so the script gives every other cell the unit of the registers that it connects to, nearest first.
-That assigned 106,911 of the 111,011 cells, and the rest are clock tree buffers and a few repair
-buffers on nets with many loads. The picture shows that the placer filled most of the western lane
-channel with the delivery's descriptor queues, since at 8 lanes the region check needs far less of
-it than planned.
+``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
+9183c6c). ``impu_units.png``, the README's picture, shows the same layout with each cell shaded by its
+unit (``make picture``, ``scripts/picture_units.py``). Only registers and SRAMs keep their unit in
+their names, so the script gives every other cell the unit of the registers that it connects to,
+nearest first. That assigned 106,229 of the 109,515 cells, and the rest are clock tree buffers and a
+few repair buffers on nets with many loads. The picture shows that the placer filled most of the
+western lane channel with the delivery's descriptor queues, since at 8 lanes the region check needs
+far less of it than planned.

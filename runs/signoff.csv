@@ -1,18 +1,18 @@
 name,figure,value
-impu,bench_cycles,6150
+impu,bench_cycles,4509
 impu,bench_latency_cycles,13
-impu,bench_payload_bits_per_cycle,128
+impu,bench_payload_bits_per_cycle,512
 impu,bench_rate_pct,100
-impu,cell_area_um2,19151
+impu,cell_area_um2,18991.7
 impu,core_area_um2,69007.7
 impu,die_area_um2,69007.7
 impu,excepted_endpoints,8
 impu,exceptions,6
-impu,hold_slack_ns,0.001951
+impu,hold_slack_ns,0.00566
 impu,max_delays_ns,0.952
 impu,period_ns,0.952
-impu,power_mw,139.003
-impu,setup_slack_ns,0.030727
-impu,synth_cells,83435
+impu,power_mw,147.941
+impu,setup_slack_ns,0.008984
+impu,synth_cells,83595
 impu,timed_endpoints,124542
-impu,wire_length_um,1.39245e+06
+impu,wire_length_um,1.36664e+06
