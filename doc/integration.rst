@@ -7,11 +7,10 @@ M7, 239.76 um wide and 287.82 um tall, with 20 SRAM macros, 8 region lanes (``LA
 1.05 GHz core clock. What the block does at its ports is specified in *IMPU interface*, and the
 reasons for its layout are in *IMPU specification*.
 
-The block is not signed off. Its last whole sign-off run, the fifth (``signoff run signoff/impu.toml
--j 6 --record`` on the layout of commit 1f5ed8b), ended SIGNOFF OPEN. 27 checks passed, and the one
-open item is the payload goal of the limit file, which is stated for 32 lanes. We call it "the fifth
-run" below. The flow's reports and the pin order that we quote come from that same layout, whose
-final DEF and GDS match the hashes that the run recorded.
+The block is signed off: SIGNOFF PASS in the sixth sign-off run (``signoff run signoff/impu.toml -j 4
+--record`` on the layout of commit 9183c6c), with 28 checks passed and no item open. We call it "the
+sixth run" below. The flow's reports, the hand-off views and the pin order that we quote come from
+that same layout, whose final DEF and GDS match the hashes that the run recorded.
 
 Placement and pins
 ------------------
@@ -19,7 +18,7 @@ Placement and pins
 The block is placed in R0. Each interface has its own edge, and the partner of that interface
 must sit beyond it:
 
-.. list-table:: Pins by interface (pin order of the layout of 1f5ed8b)
+.. list-table:: Pins by interface (pin order of the layout of 9183c6c)
    :header-rows: 1
 
    * - interface
@@ -40,22 +39,21 @@ must sit beyond it:
    * - configuration, ``cfg_*``
      - north, M3
      - 115
-     - x 139.83 to 178.93
+     - x 139.83 to 166.98
      - AXI4-Lite master on ``cfg_clk``
    * - clocks, resets and scan
      - south, M3
      - 69
-     - x 2.10 to 78.99 and 213.06 to 213.27
+     - x 2.10 to 78.99 and 213.06 to 218.60
      - clock and reset controllers, scan test
 
 Positions are in um from the south-west corner, along y on the west and east edges and along x on
 the north and south edges. The bits of a bus are not in order along the edge, because each pin was
-placed next to its register, so the top must take the order from ``impu_pins.txt``. That file has
-one line a pin (edge, position, pin, layer, and the centre's x and y). Its two lines for VDD and
-VSS give the centre of all their M7 straps and are not pins on the west edge. The supply has no
-edge pins (see `Power`_).
+placed next to its register, so the top must take the order from ``impu_pins.txt``. After a
+header line, that file has one line for each of the 1,548 signal pins (edge, position, pin, layer,
+and the centre's x and y). The supply has no edge pins and no line in the file (see `Power`_).
 
-.. list-table:: Pin groups (pin order of the layout of 1f5ed8b)
+.. list-table:: Pin groups (pin order of the layout of 9183c6c)
    :header-rows: 1
 
    * - pins
@@ -63,50 +61,50 @@ edge pins (see `Power`_).
      - positions (um)
    * - ``rx_hdr[127:0]``
      - west
-     - 2.03 to 190.19
+     - 45.71 to 164.46
    * - ``rx_data[511:0]``
      - west
-     - 53.48 to 171.95
+     - 60.78 to 190.19
    * - ``rx_hdr_credit[2:0]``, ``rx_data_credit[2:0]``
      - west
-     - 72.11 to 88.33
+     - 2.03 to 101.48
    * - ``rx_hdr_valid``, ``rx_data_valid``, ``rx_active``
      - west
-     - 102.73, 111.95, 114.73
+     - 73.45, 74.80, 99.76
    * - ``tx_data[511:0]``
      - east
-     - 2.03 to 109.84
+     - 7.60 to 118.00
    * - ``tx_data_ecc[63:0]``
      - east
-     - 27.66 to 100.14
+     - 17.29 to 108.01
    * - ``tx_hdr[127:0]``
      - east
-     - 70.19 to 150.35
+     - 2.32 to 150.35
    * - ``tx_data_valid``, ``tx_data_poison``, ``tx_hdr_abort``, ``tx_hdr_valid``
      - east
-     - 82.00 to 102.16
+     - 91.98, 116.56, 32.84, 33.23
    * - ``tx_hdr_credit[2:0]``, ``tx_data_credit[2:0]``
      - east
-     - 100.24 to 107.44
+     - 2.03 to 33.13
    * - ``tx_active``
      - east
-     - 123.28
+     - 12.11
    * - every ``cfg_`` pin, ``cfg_irq`` included
      - north
-     - 139.83 to 178.93
+     - 139.83 to 166.98
    * - ``scan_in[31:0]``
      - south
      - 2.10 to 4.33
    * - ``scan_out[31:0]``
      - south
-     - 65.03 to 69.42, and 213.06 to 213.27 for ``scan_out[9:6]``
+     - 75.68 to 78.78, and 213.49 to 214.64 for ``scan_out[31]`` and ``scan_out[9:3]``
    * - ``cfg_rst_n``, ``cfg_clk``, ``core_rst_n``, ``core_clk``, ``scan_en``
      - south
-     - 66.90, 72.30, 75.03, 78.92, 78.99
+     - 213.06, 213.13, 218.60, 78.99, 61.86
 
 The west and east pins are M4 rectangles 0.084 um deep and 0.024 um wide, at least 0.096 um apart.
 The north and south pins are M3 rectangles 0.018 um wide and 0.037 um deep, at least 0.072 um apart.
-Every pin keeps 2 um from the corners. The ranges follow the floorplan (final DEF of 1f5ed8b). The
+Every pin keeps 2 um from the corners. The ranges follow the floorplan (final DEF of 9183c6c). The
 rx pins stay below the region tables (which start at y = 192.19 um) and the tx pins below the fault
 log (y = 152.40 um). The ``cfg_`` pins lie over the lane channel between the third and fourth
 region-table columns, and the south pins in the ingress strip (x below 79.04 um) and the east strip
@@ -124,7 +122,7 @@ therefore arrive at that mean (see `Clocks`_), and any offset from it comes off 
 or off hold. The minimum external delay is 0 everywhere, so the top's wires must cover the
 partners' own hold times.
 
-.. list-table:: External budgets and the worst slack at the pins (fifth run, read from its
+.. list-table:: External budgets and the worst slack at the pins (sixth run, read from its
    functional-mode timing tables)
    :header-rows: 1
 
@@ -136,27 +134,27 @@ partners' own hold times.
    * - ``rx_*``
      - ``core_clk``
      - 620 ps, 620 ps
-     - +30.7 ps, +120.1 ps
-     - +14.8 ps, +46.2 ps
+     - +9.0 ps, +90.0 ps
+     - +18.0 ps, +54.4 ps
    * - ``tx_*``
      - ``core_clk``
      - 380 ps, 380 ps
-     - +254.0 ps, +167.6 ps
-     - +29.4 ps, +38.4 ps
+     - +214.5 ps, +127.9 ps
+     - +40.6 ps, +42.5 ps
    * - ``cfg_*``
      - ``cfg_clk``
      - 950 ps, 950 ps
-     - +663.9 ps, +774.3 ps
-     - +31.8 ps, +42.1 ps
+     - +671.6 ps, +787.9 ps
+     - +28.0 ps, +41.9 ps
    * - ``scan_in``, ``scan_out``
      - ``core_clk``
      - 476 ps, 476 ps
-     - +76.6 ps, +130.2 ps
-     - +19.6 ps, +41.5 ps
+     - +133.1 ps, +198.0 ps
+     - +22.3 ps, +47.4 ps
    * - ``core_rst_n``, ``cfg_rst_n``
      - none
      - 952 ps to the synchronizer, no hold check
-     - +882.8 ps
+     - +772.9 ps
      -
 
 The controller's 620 ps each way covers its own register, the wire across the chip and any
@@ -193,21 +191,26 @@ the two as one synchronous pair with no synchronizer between them. Both constrai
 edges at the pins at time 0 with no source latency. Every clock has 30 ps setup and 8 ps hold
 uncertainty, and timing uses 5% OCV.
 
-The paths between the two clocks lie inside the block, so the Liberty models do not show them. In
-the fifth run the tightest were a hold of +16.9 ps from ``cfg_clk`` to ``core_clk`` and one of
-+37.3 ps from ``core_clk`` to ``cfg_clk``, both at FF, and a setup of +130.8 ps from ``cfg_clk``
-to ``core_clk`` at SS. We read these from the run's timing tables, taking the flops of the
-``cfg_clk`` scan chain as that domain. At FF, then, ``core_clk`` may reach its pin at most 16.9 ps
-after ``cfg_clk``, and ``cfg_clk`` at most 37.3 ps after ``core_clk``. The top must measure the
-skew between the two pins against these figures, or time the block flat from its netlist, SPEF
-and constraints.
+The paths between the two clocks lie inside the block, so the Liberty models do not show them. We
+read them from the sixth run's timing tables, taking each register's domain from the clock that the
+tables give its clock pin. The tables keep only the worst path of each endpoint. Where that path
+crosses between the clocks, the tightest were a hold of +28.6 ps from ``cfg_clk`` to ``core_clk``
+at FF and a setup of +51.7 ps from ``cfg_clk`` to ``core_clk`` at SS. At FF no ``cfg_clk``
+register has its worst hold path from ``core_clk``, so the tables give no hold figure in that
+direction there (at TT the tightest was +68.4 ps, and at SS +97.6 ps). A crossing path can also
+lie behind a worse path into the same register, so the figures that bound every crossing are the
+worst hold of each clock's registers at FF, +11.4 ps at the ``core_clk`` registers and +14.8 ps at
+the ``cfg_clk`` registers. At FF, then, ``core_clk`` may reach its pin at most 11.4 ps after
+``cfg_clk``, and ``cfg_clk`` at most 14.8 ps after ``core_clk``. The top must measure the skew
+between the two pins against these figures, or time the block flat from its netlist, SPEF and
+constraints, which gives the crossing paths' own slacks.
 
 Inside the block each clock has a balanced tree, and the tree stage lengthened the ``cfg_clk`` tree
-at its root by four buffers to the ``core_clk`` tree's arrival (tree stage log of the same layout).
+at its root by five buffers to the ``core_clk`` tree's arrival (tree stage log of the same layout).
 The top must match the mean arrival at the registers, since the port budgets count from it. The port
 registers sit close to that mean.
 
-.. list-table:: Mean clock arrival at the registers from the clock pin, and port skew (fifth run)
+.. list-table:: Mean clock arrival at the registers from the clock pin, and port skew (sixth run)
    :header-rows: 1
 
    * - corner
@@ -217,37 +220,38 @@ registers sit close to that mean.
      - port skew, ``core_clk`` (limit 47.6 ps)
      - port skew, ``cfg_clk`` (limit 95.2 ps)
    * - SS
-     - 407.9 ps
-     - 414.1 ps
-     - 408.0 ps
-     - 21.2 ps
-     - 2.7 ps
+     - 367.5 ps
+     - 371.6 ps
+     - 367.6 ps
+     - 23.4 ps
+     - 4.9 ps
    * - TT
-     - 305.3 ps
-     - 308.5 ps
-     - 305.4 ps
-     - 16.7 ps
-     - 2.2 ps
+     - 273.4 ps
+     - 275.9 ps
+     - 273.4 ps
+     - 23.7 ps
+     - 5.0 ps
    * - FF
-     - 248.0 ps
-     - 248.1 ps
-     - 248.0 ps
-     - 14.2 ps
-     - 2.0 ps
+     - 220.8 ps
+     - 221.1 ps
+     - 220.8 ps
+     - 23.5 ps
+     - 4.9 ps
 
-Port skew is the largest distance of a port register's clock from the mean, over 1,415 port
-registers on ``core_clk`` and 110 on ``cfg_clk``. In shift mode the 1,525 port registers lie
-within 21.3 ps of the ``scan_clk`` mean at SS. Across all registers the run read 62.6 ps of clock
-skew and at most 25.9 ps of clock-pin slew at TT (limit 60 ps). The tree stage's own report
-(``5_cts_clock.rpt``, placement estimate at SS for the same tree) spans 135.3 ps to 463.8 ps on
-``core_clk`` and 233.0 ps to 446.0 ps on ``cfg_clk``. Its earliest sinks are SRAM clock pins, which
-hang on the register tree through a buffer of their own. The Liberty models carry the insertion
-delay as minimum and maximum clock-tree-path arcs on each clock pin, for the top's tree to balance
-against.
+Port skew is the largest distance of a port register's clock from the mean, over 1,412 port
+registers on ``core_clk`` and 110 on ``cfg_clk``. In shift mode the 1,522 port registers lie
+within 23.3 ps of the ``scan_clk`` mean at SS. Across all registers the run read 46.3 ps of clock
+skew and at most 49.2 ps of clock-pin slew at TT (limit 60 ps). The tree stage's own report
+(``5_cts_clock.rpt``, placement estimate at SS for the same tree) spans 196.3 ps to 418.3 ps on
+``core_clk`` and 208.4 ps to 399.6 ps on ``cfg_clk`` for rising edges. The SRAM clock pins hang on
+leaf nets of the ``core_clk`` tree, and ``5_cts_sram_clocks.rpt`` names the leaf net of each. The
+Liberty models carry the insertion delay as minimum and maximum clock-tree-path arcs on each clock
+pin, for the top's tree to balance against.
 
 In shift mode the clock controller drives ``scan_clk`` onto both clock pins, so the block has no
 clock mux. The two pins must again see one edge. The paths between the two domains are timed in
-shift mode too, and the run read the same +16.9 ps and +37.3 ps hold figures there.
+shift mode too, and the run read the same figures there at FF (+28.6 ps of hold from ``cfg_clk``
+to ``core_clk``, and +11.4 ps and +14.8 ps at the ``core_clk`` and ``cfg_clk`` registers).
 
 Resets
 ------
@@ -269,7 +273,8 @@ Both resets are active low and asserted asynchronously by the chip, and they may
 and overlap in any way. Each passes a two-flop synchronizer and one more register, so its domain
 is in reset from at most 3 cycles of its clock after the pin falls until 3 cycles after it rises.
 The clocks must run for the reset to take effect. The path from each reset pin to its synchronizer
-is bounded to 952 ps with no hold check, which the fifth run met with 882.8 ps to spare at SS.
+is bounded to 952 ps with no hold check, which the sixth run met with 772.9 ps to spare at SS
+(``cfg_rst_n``, and 879.5 ps for ``core_rst_n``).
 
 A core reset empties the block, clears ``CTRL`` and drops every tx credit. ``rx_active`` and
 ``tx_active`` fall at most 5 cycles after ``core_rst_n`` falls. Once the reset has ended, the
@@ -322,7 +327,10 @@ wires of 0.544 um on a 0.8 um pitch, VSS 2 um west of the column's centre and VD
 it. A bump feeds every wire of its own rail's bundle along its centre line. For a column at x = c
 the feed points are at x = c + 0.4, 1.2, 2.0, 2.8 and 3.6 um for VDD and at x = c - 3.6 to c - 0.4
 um for VSS, which gives 105 points on each rail. Pairs of three-wire bundles run between the
-columns every 10 um without feed points. The abstract lists 78 VDD and 81 VSS wires on M7.
+columns every 10 um without feed points. At the east edge the VDD bundle 20 um east of the last
+column would fall past the die, so it stands inside instead, 3 um west of its VSS bundle (wires at
+x = 234.2, 235.0 and 235.8 um), to hold down the drop in the egress corner. The abstract lists 81
+VDD and 81 VSS wires on M7.
 
 Both bundles of a column lie under every bump of that column, so the connection from each bump
 down to M7 must touch only its own rail's five wires. The feed points stand in ``signoff/impu.toml``
@@ -330,7 +338,7 @@ as the power sources. ``scripts/bumps.py`` writes them from the final DEF's stra
 bump-sources`` fails when the committed ones differ from the layout's.
 
 .. list-table:: Static IR drop, typical corner, ideal supplies at the 105 feed points of each rail
-   (fifth run)
+   (sixth run)
    :header-rows: 1
 
    * - rail
@@ -339,44 +347,43 @@ bump-sources`` fails when the committed ones differ from the layout's.
      - worst place (um)
    * - VDD
      - 3% (21 mV at 0.70 V)
-     - 1.91% (13.4 mV)
-     - clock leaf buffer at (237.0, 2.4)
+     - 2.34% (16.4 mV)
+     - ``core_clk`` tree buffer ``clkbuf_9_1__f_core_clk`` at (225.2, 7.8)
    * - VSS
      - 3%
-     - 1.79% (12.6 mV)
-     - clock buffer of buffer bank DB5 at (153.2, 173.9)
+     - 2.02% (14.1 mV)
+     - ``core_clk`` tree buffer ``clkbuf_5_4_0_core_clk`` at (104.8, 85.3)
 
 The block's share of the static budget is its limit of 3% per rail, counted from the feed points.
 The drops of the levels add, so the package, the bumps and their connection down to M7 belong to
 the top and must fit in what the chip's budget leaves after the block's 3%. Our requirements do
 not give the chip's total, so the top must measure its own drop at the feed points with the block
-drawing its current (139.0 mW at 0.70 V, about 199 mA a rail) and add it to the block's share.
+drawing its current (147.9 mW at 0.70 V, about 211 mA a rail) and add it to the block's share.
 
-.. list-table:: Power, typical corner, functional mode (fifth run)
+.. list-table:: Power, typical corner, functional mode (sixth run)
    :header-rows: 1
 
    * - group
      - power
    * - SRAM macros (estimate)
-     - 87.1 mW
+     - 89.7 mW
    * - sequential cells
-     - 28.4 mW
-   * - clock tree
-     - 12.5 mW
+     - 30.1 mW
    * - combinational cells
-     - 11.1 mW
+     - 15.7 mW
+   * - clock tree
+     - 12.4 mW
    * - total, of which 2.8 mW leakage
-     - 139.0 mW
+     - 147.9 mW
 
-The activity comes from the bench's workload run as it stood in the fifth run (``test=workload``,
-5,854.6 ns, 813.8 nJ). That run sends 64-byte posted writes at the 8-lane lookup rate of one every
-four cycles, that is 128 payload bits a cycle, in three phases of 600 TLPs: posted writes alone,
-posted writes alternating with one-beat completions, and one completion in every eight TLPs. The
+The activity comes from the bench's workload run (``test=workload``, 4,292.3 ns, 635.0 nJ). It
+sends posted writes of 32/``LANES`` beats, which is four 64-byte beats at 8 lanes, at the 8-lane
+lookup rate of one every four cycles, so the payload runs at the full 512 bits a cycle. It has
+three phases of 400 TLPs: posted writes alone, posted writes alternating with one-beat completions,
+and one completion in every eight TLPs. The bench measured 512 bits a cycle in each phase. The
 activity was taken without cell delays, so glitch power is left out, and the SRAM share is the
 models' Liberty power plus the estimates of *IMPU specification*, Memories (1.5 mW for each region
-table and data bank, 0.8 mW for the others). The workload is being raised to the full data rate of
-512 bits a cycle. The top should therefore not plan on 139.0 mW, nor on the IR drop above, but
-take both from the next sign-off run, which will measure them at that load.
+table and data bank, 0.8 mW for the others).
 
 SRAM macros
 -----------
@@ -387,7 +394,7 @@ each with its own macro layout of that name, footprint and pin placement. Sign-o
 black boxes with only their LEF pins for DRC and LVS, so the chip's DRC and LVS with the layouts
 filled in are the first checks of their contents and of their edges against the block's wiring.
 
-.. list-table:: SRAM instances (final DEF of 1f5ed8b)
+.. list-table:: SRAM instances (final DEF of 9183c6c)
    :header-rows: 1
 
    * - cell
@@ -416,7 +423,8 @@ Each instance name above ends in ``.u_ram``. The kit's Liberty for these cells i
 and the same view stands in the slow, typical and fast corners. The constraints derate it by 10%
 (twice the 5% of the cells), and every figure on a path through an SRAM is an estimate, in the
 Liberty models as in the sign-off results. The tightest path of the block is one of them, a hold of
-+2.0 ps at FF into a write-data pin of region table RT4 in both modes (fifth run). The chip must
++5.7 ps at FF into a write-data pin of region table RT6 (``u_region6``) in both modes (sixth
+run). The chip must
 time these paths again with its own macro views, and the SRAM power and IR drop again with its own
 macro power.
 
@@ -425,19 +433,20 @@ Layers, keep-outs and halos
 
 The block uses M1 to M7 only. Signals route on M2 to M7, and the supply uses M1, M2, M5, M6 and
 M7, with the SRAM supply pins on M4. The GDS holds no shape on M8, M9, V7 or V8, which the GDS
-target checks on every build, and the fifth run found no net above M7. The chip has no layer above
+target checks on every build, and the sixth run found no net above M7. The chip has no layer above
 M7 either, so nothing can cross the block. The abstract blocks M1 to M7 over the whole outline,
 and every top-level wire must go around the block.
 
 The block keeps no halo inside its outline. Its cell rows, end caps and supply rails run to all
 four edges, and SRAMs stand on all four: region tables on the north and west edges, the buffer
 banks and the stream table on the south edge, and the fault log on the east edge. Some
-supply shapes (the M1 and M2 rails, the M5 via stacks and the M7 straps) reach up to 0.023 um past
-the south and north edges, and none past the west and east edges, as measured on the final GDS
-of 1f5ed8b. Any halo around the block is therefore the top's to set. It must cover the spacing to
-these edge shapes, to the cell rows and to the edges of the SRAM layouts that the chip fills in,
-none of which we could check against the chip's neighbours. The top's cell rows may abut the west
-or east edge only where they line up with the block's rows (0.27 um high, VSS rail at y = 0).
+supply shapes reach past the south and north edges (in the final DEF of 9183c6c the M7 straps
+end 0.009 um beyond them). We have not measured on this layout's GDS how far the M1 and M2 rails
+and the M5 via stacks reach, so the top must measure every shape past the outline on the GDS.
+Any halo around the block is the top's to set. It must cover the spacing to these edge shapes, to
+the cell rows and to the edges of the SRAM layouts that the chip fills in, none of which we could
+check against the chip's neighbours. The top's cell rows may abut the west or east edge only
+where they line up with the block's rows (0.27 um high, VSS rail at y = 0).
 
 Scan
 ----
@@ -447,22 +456,22 @@ flops have only a QN output, so every flop inverts, and a chain with an odd numb
 inverts from its input to its output. No chain mixes the two clock domains or ends on the first
 stage of a synchronizer.
 
-.. list-table:: Chains of the final netlist of 1f5ed8b (traced with ``tests/scan_chains.py``)
+.. list-table:: Chains of the final netlist of 9183c6c (traced with ``tests/scan_chains.py``)
    :header-rows: 1
 
    * - chains
      - clock
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2, 4, 6, 8, 10, 12, 14, 16, 18, 21, 23, 25, 28, 31
+   * - 0, 1, 4, 6, 8, 10, 12, 14, 16, 18, 21, 23, 25, 27, 29, 30
      - ``core_clk``
      - 919 each
      - inverted
-   * - 3, 5, 7, 9, 11, 13, 15, 17, 19, 20, 22, 24, 26, 29, 30
+   * - 2, 3, 5, 7, 9, 11, 13, 15, 17, 19, 20, 22, 24, 26, 28
      - ``core_clk``
      - 920 each
      - true
-   * - 27
+   * - 31
      - ``cfg_clk``
      - 470
      - true
@@ -492,21 +501,21 @@ enable.
 
 Both modes hold ``scan_en`` constant, so its switching is timed in neither. The top must settle it
 across its fanout, which it can take from the netlist and SPEF, before the first shift edge and
-after the last. In shift mode the fifth run read a setup slack of +882.8 ps (the reset path) and a
-hold slack of +2.0 ps (the SRAM write data above), with +19.6 ps of hold at the ``scan_in`` pins
-and +41.4 ps at ``scan_out``, both at FF.
+after the last. In shift mode the sixth run read a setup slack of +772.9 ps (the reset path) and a
+hold slack of +5.7 ps (the SRAM write data above), with +21.7 ps of hold at the ``scan_in`` pins
+and +47.9 ps at ``scan_out``, both at FF.
 
 The project's shift simulation (``make scan-shift``) holds both resets high, shifts 64 random bits
 through every chain of the final netlist from an unknown state, and checks each ``scan_out``
-against the traced length and inversion. Its last run in the build predates the fourth sign-off
-run, so it has not run on the layout of 1f5ed8b. The trace of that layout's netlist gives the
-lengths and inversion in the table above.
+against the traced length and inversion. On the netlist of 9183c6c it passed all 32 chains and
+28,974 flops in 984 shift cycles, with 2,514 bits checked. It also fails, as it must, on two copies
+of that netlist with one chain broken (a swapped link and an open one).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout into ``build/impu/handoff``, and ``make
-signoff`` runs it as well.
+``make handoff`` builds the views from the final layout into ``build/impu/handoff``, reads them back
+against that layout, and lists them. ``make signoff`` runs it as well.
 
 .. list-table::
    :header-rows: 1
@@ -536,10 +545,11 @@ signoff`` runs it as well.
      - the final layout's extraction with the kit's pattern rules, for flat timing
    * - constraints
      - ``impu_func.sdc``, ``impu_shift.sdc``
-     - the block's constraints of each mode, for flat timing
+     - the block's constraints of each mode as the final layout's timing reads them, for flat
+       timing
    * - pin order
      - ``impu_pins.txt``
-     - edge, position and layer of every pin
+     - edge, position and layer of every signal pin
 
 The corners are the kit's: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF,
 0.77 V, 0 C). One extraction serves all three, as in sign-off, where one set of RC rules serves the slow
@@ -547,24 +557,64 @@ and the fast corner. The timing models carry the block's boundary only. Paths be
 and ``cfg_clk`` and paths through the SRAMs lie inside, and the top times them from the netlist,
 SPEF and constraints.
 
-For each mode and corner, ``make handoff`` opens a layout session of its own, because with
-several corners loaded every model gets the slow clock-to-output. The session reads the final
-database, the corner's Liberty, the final SPEF and the mode's constraints without their
-``set_driving_cell`` lines (the model would otherwise count the driver into every arc), and writes
-the timing model. The abstract, the constraints of both modes and the pin order are written once.
-The GDS, the netlist and the SPEF are copied from the final stage. Last, it reads each view back
-and checks it against the final layout.
+The GDS, the netlist and the SPEF are copied from the final stage. The abstract and the pin order
+are written together in one layout session from the final database. Each timing model comes from a
+layout session of its own, for one mode and one corner, because with several corners loaded every
+model gets the slow clock-to-output. That session reads the final database, the corner's Liberty,
+the final SPEF and a copy of the mode's constraints, and writes the model. The copy drops the
+``set_driving_cell`` lines, which the model would otherwise count into every arc. In shift mode it
+also splits ``scan_clk`` into one 10 ns clock for each pin (``scan_clk`` on ``core_clk`` and
+``scan_clk_cfg_clk`` on ``cfg_clk``), because the model would otherwise relate every arc to the
+first pin alone. The constraints of each mode are written by a session with all three
+corners loaded. It reads the SPEF before the constraints, because the port budgets take their
+reference register from the clock arrivals, and so the written file names the same reference
+registers as the final layout's timing.
+
+The read-back check (``tests/check_handoff.tcl`` and ``tests/check_handoff_gds.py``) compares each
+view with the final layout:
+
+.. list-table:: Read-back check of the views of 9183c6c
+   :header-rows: 1
+
+   * - part
+     - what is compared
+     - result
+   * - abstract
+     - outline, and every pin's name, direction, use, layer and place against the final DEF, the
+       pin order against the DEF, and no shape above M7
+     - 1,550 of 1,550 pins and 1,548 signal pins in the pin order match
+   * - timing, each mode
+     - worst setup and hold slack, overall and at the ports, of the hand-off netlist, SPEF and
+       constraints against a fresh extraction of the final DEF with the committed constraints, at
+       each corner
+     - equal within 0.5 ps at every corner of both modes
+   * - parasitics
+     - every driver with loads has parasitics
+     - 0 drivers with loads lack them
+   * - timing models
+     - pins, directions and clocks against the netlist's ports, and a setup or hold arc exactly
+       where the netlist times a port
+     - 1,548 pins and 3,086 arcs in each of the six models, setup on 1,540 and hold on 1,538 data
+       ports
+   * - layout
+     - top cell, outline and placed cells of the GDS against the final DEF
+     - passed
+
+The check is also run on a copy of the abstract with one ``rx_`` pin moved, and ``make handoff``
+fails unless exactly that pin is reported.
 
 What the top must measure
 -------------------------
 
 Some figures are not in our reports and must come from the chip's own analysis:
 
-* The skew between the ``core_clk`` and ``cfg_clk`` pins, against +16.9 ps and +37.3 ps of hold,
-  and the partners' clock arrival against the block's mean arrival.
+* The skew between the ``core_clk`` and ``cfg_clk`` pins, against the +11.4 ps and +14.8 ps of
+  hold in `Clocks`_, or the crossing paths' own hold by flat timing. Also the partners' clock
+  arrival against the block's mean arrival.
 * The drop in the package, the bumps and their connection to the M7 feed points, against the
-  chip's budget less the block's 3%, at the power of the next sign-off run.
+  chip's budget less the block's 3%, at 147.9 mW.
 * Timing and power through the SRAMs with the chip's own macro views, and DRC and LVS with its
   macro layouts in the empty cells.
 * The settling of ``scan_en`` before and after shifting.
-* The spacing between the block's edges and its neighbours.
+* How far the supply shapes of the GDS reach past the outline, and the spacing between the
+  block's edges and its neighbours.
