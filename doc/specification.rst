@@ -623,6 +623,25 @@ the data channel belongs to a TLP. The mutant therefore differs from the RTL onl
 with no TLP in progress, which *IMPU interface* calls a protocol break with an undefined outcome and
 which the monitor keeps out of every run.
 
+We also accept survivor 19 of the mutant check, which drops the first choice of the read slot in
+bank 0 only, so that bank 0 always reads for the oldest class head that wants it and never first for
+the TLP being sent. A bank-0 read that the mutant gives to an older head of another class fills that
+class's prefetch register, and the register stays full until that head leaves. The head carries
+data, so it cannot leave before the TLP being sent has ended. Each other class can therefore take at
+most one bank-0 slot from each TLP being sent, and the beat that it takes is the class's next one in
+that bank, which the RTL reads later in any case. The mutant reads the same beats in another order,
+and the pick applies the ordering rules whatever the banks have read. Without contention no other
+class wants a bank, so the latency is unchanged. What remains is a gap of a cycle or two between the
+beats of a TLP whose beats are all buffered (seen once in the second workload phase), which *IMPU
+interface*, Egress channel allows.
+
+The search for a case that tells the two apart used the bench at 8 lanes with a temporary phase that
+is not kept. The bridge withheld posted and completion credits for 400 cycles so that a backlog
+built up, and the phase then measured the payload while it drained. Posted writes of 1 to 8 beats
+alternating with completions of 1 to 4 beats, and repeating mixes with AtomicOps, gave the same
+payload and completion waits on both. Random mixes with AtomicOps drained up to 15 cycles later on
+the mutant, about 1% of the payload rate, but this specification sets no rate for mixed traffic.
+
 Results
 -------
 
