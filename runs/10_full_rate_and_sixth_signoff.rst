@@ -176,9 +176,13 @@ Left open or unchecked
 
 * Two mutants survive. Mutant 109 (the ingress beat counter's hold path) differs from the RTL only
   on a data transfer with no TLP in progress, which the rx protocol monitor keeps out of every run
-  (*IMPU specification*, Testbench). Mutant 19 takes the engine's priority away in bank 0 alone, and
+  (*IMPU specification*, Verification). Mutant 19 takes the engine's priority away in bank 0 alone, and
   the bench passes with it at 512 bits a cycle and lone completions within 13 cycles. Without the
-  priority in both banks the workload run fails R1 (a wait of 34 cycles).
+  priority in both banks the workload run fails R1 (a wait of 34 cycles). A search with a temporary
+  backlog-and-drain phase found no legal case that a stated limit separates. Only random mixes with
+  AtomicOps drained up to 15 cycles later on the mutant (about 1%), and no rate is set for mixed
+  traffic. The argument stands in *IMPU specification*, Verification. It is reasoning backed by that
+  search, not a proof, and no test kills the mutant.
 * The bank model covers four-beat writes only. Mixed write sizes at one beat a cycle with late
   verdicts can let a posted write pass a lone completion in edited copies of the model, which no
   requirement rates and no run covers.
