@@ -198,6 +198,16 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 18,992
      - `Full-rate workload and the sixth sign-off run <10_full_rate_and_sixth_signoff.rst>`_
+   * - clean ``make signoff``, release bars, SIGNOFF PASS
+     - b4a8620
+     - sign-off
+     - +9.0
+     -
+     - +5.7
+     - 0
+     - 0
+     - 18,992
+     - `Clean rebuild and release run <11_clean_rebuild_and_release.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``.
 
