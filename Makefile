@@ -92,6 +92,26 @@ $(HASH_DIR)/eco: $(BUILD_DIR)/6_route.odb flow/eco.tcl $(STAGE_COMMON) FORCE
 $(HASH_DIR)/final: $(BUILD_DIR)/6_eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
+# Release 1.1 is an ECO on the 1.0 layout. The 1.0 sources stay as they
+# are, and the patches in eco/ are applied to a copy whose description names
+# its files from the project's root.
+ECO_NAME := impu_eco1
+ECO_DIR := $(BUILD_ROOT)/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+.PHONY: eco-source
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC))
+
 # tool commands and rules
 include tools/flow.mk
 
