@@ -4,7 +4,8 @@ CHECK_DIR ?= $(CURDIR)/build/checks
 CHECK_THREADS ?= 4
 CHECK_SEED ?= 1
 CHECK_MODELS := $(sort $(wildcard $(CURDIR)/tb/macros/*.sv)) $(sort $(wildcard $(CURDIR)/tb/cells/*.sv))
-CHECK_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+CHECK_DESIGN ?= design.json
+CHECK_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))'))
 
 .PHONY: scan-shift reset-xcheck
 
@@ -52,10 +53,11 @@ RESET_SIM = poppy sim --top reset_xcheck_tb --timescale 1ns/1ps --seed $(CHECK_S
 
 # The failing case drops the reset of cfg_bvalid, which then stays unknown
 # because nothing else writes it while cfg_bready is 0.
-reset-xcheck: design.json $(CHECK_RTL) tests/reset_xcheck_tb.sv
+reset-xcheck: $(CHECK_DESIGN) $(CHECK_RTL) tests/reset_xcheck_tb.sv
 	@rm -rf $(RESET_DIR)
 	@mkdir -p $(RESET_DIR)
-	python3 tests/cases/unreset_register.py design.json $(RESET_DIR)/unreset rtl/impu_config.sv cfg_bvalid
+	python3 tests/cases/unreset_register.py $(CHECK_DESIGN) $(RESET_DIR)/unreset \
+	  $(patsubst $(CURDIR)/%,%,$(filter %/rtl/impu_config.sv,$(CHECK_RTL))) cfg_bvalid
 	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(CURDIR)/tests/reset_xcheck_tb.sv > $(RESET_DIR)/good.f
 	@cat $(RESET_DIR)/unreset/rtl.f > $(RESET_DIR)/unreset.f
 	@printf '%s\n' $(CHECK_MODELS) $(CURDIR)/tests/reset_xcheck_tb.sv >> $(RESET_DIR)/unreset.f

@@ -29,8 +29,15 @@ $(BUILD_DIR)/5_cts.odb: $(HASH_DIR)/cts
 $(BUILD_DIR)/6_route.odb: $(HASH_DIR)/route
 	$(LAYOUT) -log $(LOG_DIR)/6_route.log flow/route.tcl
 
+ifeq ($(RELEASE),1.0)
 $(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
 	$(LAYOUT) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
+else
+$(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
+	ECO_START=$(RELEASED_DIR)/final/$(DESIGN_TOP).odb ECO_CONES=$(BUILD_DIR)/cones.txt \
+	  $(LAYOUT) -log $(LOG_DIR)/6_eco.log flow/functional_eco.tcl
+	@cat $(BUILD_DIR)/reports/6_functional_eco.rpt
+endif
 
 $(BUILD_DIR)/final/$(DESIGN_TOP).def: $(HASH_DIR)/final
 	$(LAYOUT) -log $(LOG_DIR)/7_final.log flow/final.tcl
@@ -170,3 +177,73 @@ equivalence-planted: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v tests/cases/p
 	echo "equivalence-planted: caught, exit 1, trace in $(PLANTED_DIR)/equivalence/difference.vcd"
 
 .PHONY: equivalence-planted
+
+# Registers whose next state differs between the released and the patched
+# synthesis, compared register by register with paired names. Exit 1 with
+# the differences listed is the expected result, and exit 0 means that the
+# patch changes nothing.
+COMPARE_DIR = $(realpath $(BUILD_DIR))/compare
+COMPARE_POINTS = import json, sys; \
+  report = json.load(open(sys.argv[1])); \
+  comparison = report["comparison"]; \
+  sys.exit("differences truncated") if comparison["differences_truncated"] else None; \
+  print("\n".join(sorted(d["golden"].rsplit(":", 1)[0] for d in comparison["differences"])))
+
+$(BUILD_DIR)/compare/registers.txt: $(HASH_DIR)/compare
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)/inputs
+	cp $(RELEASED_DIR)/synth/$(DESIGN_TOP).v $(COMPARE_DIR)/inputs/released.v
+	cp $(SYNTH_DIR)/$(DESIGN_TOP).v $(COMPARE_DIR)/inputs/patched.v
+	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  -o $(COMPARE_DIR)/inputs/reference.v $(RTL_FILES) > $(COMPARE_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(COMPARE_DIR)/reference.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/released.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/patched.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "registers: paired"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "max_reported_differences: 1000"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(NUM_THREADS)"; \
+	  echo "report_json: report.json"; \
+	} > $(COMPARE_DIR)/job.yaml
+	@cd $(COMPARE_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; \
+	tail -2 $(COMPARE_DIR)/eqcheck.log; \
+	if [ $$status -ne 1 ]; then echo "compare: exit $$status, expected 1 with the changed registers listed"; exit 1; fi
+	python3 -c '$(COMPARE_POINTS)' $(COMPARE_DIR)/report.json > $@.new
+	@test -s $@.new || { echo "compare: no changed register listed"; exit 1; }
+	mv $@.new $@
+	@echo "compare: $$(wc -l < $@) registers changed"; cat $@
+
+# The released final netlist against the patched RTL must fail exactly at
+# the registers that the compare found, and nowhere else.
+RELEASED_EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence_released
+
+equivalence-released: $(RELEASED_DIR)/final/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).v $(BUILD_DIR)/compare/registers.txt
+	$(call equivalence_job,$(RELEASED_EQUIV_DIR),$(RELEASED_DIR)/final/$(DESIGN_TOP).v)
+	echo "max_reported_differences: 1000" >> $(RELEASED_EQUIV_DIR)/job.yaml
+	@cd $(RELEASED_EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; \
+	tail -2 eqcheck.log; \
+	if [ $$status -ne 1 ]; then echo "equivalence-released: exit $$status, expected 1 (not equivalent)"; exit 1; fi
+	python3 -c '$(COMPARE_POINTS)' $(RELEASED_EQUIV_DIR)/report.json > $(RELEASED_EQUIV_DIR)/points.txt
+	@if ! cmp -s $(RELEASED_EQUIV_DIR)/points.txt $(BUILD_DIR)/compare/registers.txt; then \
+	  echo "equivalence-released: the released netlist differs at other points than the changed registers"; \
+	  diff $(RELEASED_EQUIV_DIR)/points.txt $(BUILD_DIR)/compare/registers.txt; exit 1; \
+	fi
+	@echo "equivalence-released: the 1.0 netlist fails against the patched RTL at exactly these points:"; \
+	cat $(RELEASED_EQUIV_DIR)/points.txt
+
+.PHONY: equivalence-released

@@ -1,6 +1,6 @@
 # Testbench runs with poppy
 
-BENCH_DIR := $(CURDIR)/build/bench
+BENCH_DIR ?= $(CURDIR)/build/bench
 BENCH_DESIGN ?= design.json
 BENCH_JSON = python3 -c 'import json, sys; bench = json.load(open("$(BENCH_DESIGN)")); print(eval(sys.argv[1]))'
 BENCH_SOURCES = $(shell $(BENCH_JSON) '" ".join(bench["files"])') \
