@@ -3,15 +3,40 @@
 DESIGN_TOP := impu
 NUM_THREADS ?= 8
 
+# Release 1.0 is built from the sources. Release 1.1 is an ECO on the 1.0
+# final database, built by the same rules with RELEASE=1.1 in a folder of
+# its own from a patched copy of the sources (make eco-source).
+RELEASE ?= 1.0
 BUILD_ROOT := $(CURDIR)/build
-BUILD_DIR := $(BUILD_ROOT)/$(DESIGN_TOP)
+RELEASED_DIR := $(BUILD_ROOT)/$(DESIGN_TOP)
+ECO_DIR := $(BUILD_ROOT)/impu_eco1
+ECO_SRC := $(ECO_DIR)/src
+ifeq ($(RELEASE),1.0)
+BUILD_DIR := $(RELEASED_DIR)
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/impu.toml
+else ifeq ($(RELEASE),1.1)
+BUILD_DIR := $(ECO_DIR)
+DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(ECO_SRC))/design.json
+SIGNOFF_CONFIG := signoff/impu_eco1.toml
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
 PLATFORM_DIR := $(BUILD_ROOT)/platform
 SYNTH_DIR := $(BUILD_DIR)/synth
 LOG_DIR := $(BUILD_DIR)/logs
 HASH_DIR := $(BUILD_DIR)/inputs
 SDC_FUNC := $(CURDIR)/constraints/impu_func.sdc
 SDC_SHIFT := $(CURDIR)/constraints/impu_shift.sdc
-SIGNOFF_CONFIG := signoff/impu.toml
+BENCH_DESIGN := $(DESIGN_JSON)
+CHECK_DESIGN := $(DESIGN_JSON)
+ifeq ($(RELEASE),1.0)
+BENCH_DIR := $(BUILD_ROOT)/bench
+CHECK_DIR := $(BUILD_ROOT)/checks
+else
+BENCH_DIR := $(BUILD_DIR)/bench
+CHECK_DIR := $(BUILD_DIR)/checks
+endif
 
 # hand-off views
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -22,7 +47,12 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DI
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 
-RTL_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RELEASED_RTL_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ifeq ($(RELEASE),1.0)
+RTL_FILES := $(RELEASED_RTL_FILES)
+else
+RTL_FILES := $(patsubst $(CURDIR)/%,$(ECO_SRC)/%,$(RELEASED_RTL_FILES))
+endif
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 PLATFORM_FILES := $(PLATFORM_DIR)/lef.txt $(PLATFORM_DIR)/liberty_slow.txt $(PLATFORM_DIR)/liberty_typical.txt \
   $(PLATFORM_DIR)/liberty_fast.txt $(PLATFORM_DIR)/gds.txt $(PLATFORM_DIR)/asap7_tech_7m.lef
@@ -48,12 +78,12 @@ endef
 # technology and libraries
 platform: $(PLATFORM_DIR)/lef.txt
 
-$(PLATFORM_DIR)/lef.txt: $(HASH_DIR)/platform
+$(PLATFORM_DIR)/lef.txt: $(RELEASED_DIR)/inputs/platform
 	tclsh scripts/setup_platform.tcl $(PLATFORM_DIR)
 
 $(filter-out $(PLATFORM_DIR)/lef.txt,$(PLATFORM_FILES)): $(PLATFORM_DIR)/lef.txt
 
-$(HASH_DIR)/platform: scripts/setup_platform.tcl design.json $(KIT_TECH_LEF) FORCE
+$(RELEASED_DIR)/inputs/platform: scripts/setup_platform.tcl design.json $(KIT_TECH_LEF) FORCE
 	$(hash_inputs)
 
 # synthesis
@@ -71,6 +101,7 @@ route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(BUILD_DIR)/final/$(DESIGN_TOP).gds
 
+ifeq ($(RELEASE),1.0)
 $(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
@@ -89,28 +120,39 @@ $(HASH_DIR)/route: $(BUILD_DIR)/5_cts.odb flow/route.tcl $(STAGE_COMMON) FORCE
 $(HASH_DIR)/eco: $(BUILD_DIR)/6_route.odb flow/eco.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
+else
+# The ECO compares the patched synthesis with the released one, copies the
+# fan-in cones of the registers whose next state changed into the released
+# final database, and routes and fills them there.
+$(HASH_DIR)/compare: $(RELEASED_DIR)/synth/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).v FORCE
+	$(hash_inputs)
+
+$(BUILD_DIR)/cones.txt: $(BUILD_DIR)/compare/registers.txt $(SYNTH_DIR)/$(DESIGN_TOP).v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(SYNTH_DIR)/$(DESIGN_TOP).v $(PLATFORM_DIR)/lef.txt $< $@
+
+$(HASH_DIR)/eco: $(RELEASED_DIR)/final/$(DESIGN_TOP).odb $(BUILD_DIR)/cones.txt flow/functional_eco.tcl $(STAGE_COMMON) FORCE
+	$(hash_inputs)
+endif
+
 $(HASH_DIR)/final: $(BUILD_DIR)/6_eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-# Release 1.1 is an ECO on the 1.0 layout. The 1.0 sources stay as they
-# are, and the patches in eco/ are applied to a copy whose description names
-# its files from the project's root.
-ECO_NAME := impu_eco1
-ECO_DIR := $(BUILD_ROOT)/$(ECO_NAME)
-ECO_SRC := $(ECO_DIR)/src
+# The patches in eco/ are applied to a copy of the 1.0 sources, whose
+# description names its files from the project's root.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO_SRC)/design.json
 
 .PHONY: eco-source
 
-eco-source: $(ECO_DESIGN)
+eco-source: $(ECO_SRC)/design.json
 
-$(ECO_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py
+$(ECO_SRC)/design.json: design.json $(RELEASED_RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC))
+
+$(patsubst $(CURDIR)/%,$(ECO_SRC)/%,$(RELEASED_RTL_FILES)): $(ECO_SRC)/design.json ;
 
 # tool commands and rules
 include tools/flow.mk
@@ -158,8 +200,9 @@ picture: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	@ls -l runs/impu_units.png
 
 # targets that the sign-off command does not measure
+# The ECO keeps the released outline, so its floorplan is the 1.0 one.
 targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
-	DEF=$(BUILD_DIR)/2_floorplan.def OUTLINE=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
+	DEF=$(RELEASED_DIR)/2_floorplan.def OUTLINE=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 	DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 
 # The feed points in the sign-off configuration come from the bump map and
@@ -167,10 +210,10 @@ targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 bump-sources: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	python3 scripts/bumps.py $< -o $(BUILD_DIR)/bump_sources.toml
 	@grep '^sources\.' $(BUILD_DIR)/bump_sources.toml > $(BUILD_DIR)/bump_sources.new
-	@grep '^sources\.' signoff/impu.toml > $(BUILD_DIR)/bump_sources.old || true
+	@grep '^sources\.' $(SIGNOFF_CONFIG) > $(BUILD_DIR)/bump_sources.old || true
 	@cmp -s $(BUILD_DIR)/bump_sources.new $(BUILD_DIR)/bump_sources.old \
-	  || { echo "bump-sources: the feed points in signoff/impu.toml differ from the layout's ($(BUILD_DIR)/bump_sources.toml)"; exit 1; }
-	@echo "bump-sources: $$(grep -o '"M7"' $(BUILD_DIR)/bump_sources.new | wc -l) feed points match signoff/impu.toml"
+	  || { echo "bump-sources: the feed points in $(SIGNOFF_CONFIG) differ from the layout's ($(BUILD_DIR)/bump_sources.toml)"; exit 1; }
+	@echo "bump-sources: $$(grep -o '"M7"' $(BUILD_DIR)/bump_sources.new | wc -l) feed points match $(SIGNOFF_CONFIG)"
 
 # landing check of the routed layout, and once on a layout that must fail it
 landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
@@ -184,12 +227,22 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	fi
 	@rm -f $(BUILD_DIR)/upper_metal.gds
 
-# Sign-off rebuilds every stage to the final layout, then runs every check.
+# Sign-off rebuilds every stage of release 1.0 to the final layout and runs
+# every check, then does the same for the ECO of release 1.1.
 SIGNOFF_FLAGS ?=
-signoff: final check targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes bench-protocol-bad equivalence equivalence-planted handoff
+RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes \
+  bench-protocol-bad equivalence equivalence-planted handoff
+ifeq ($(RELEASE),1.0)
+signoff: final check $(RELEASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-source
+	$(MAKE) RELEASE=1.1 signoff
+else
+signoff: final $(RELEASE_CHECKS) equivalence-released
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+endif
 
-# checks of every landing
+# checks of every landing, on release 1.0 and on the ECO of release 1.1
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_ROOT)/signoff/ci_function
 	$(MAKE) place
@@ -199,8 +252,12 @@ ci:
 	$(MAKE) targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes bench-protocol-bad
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
 	$(MAKE) equivalence-planted EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
+	$(MAKE) eco-source
+	signoff run signoff/impu_eco1.toml --only lock,design,bench -j 4 --out $(BUILD_ROOT)/signoff/ci_eco1_function
+	$(MAKE) RELEASE=1.1 final
+	$(MAKE) RELEASE=1.1 landing equivalence equivalence-released
 
 clean:
-	rm -rf $(BUILD_DIR) $(PLATFORM_DIR)
+	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(PLATFORM_DIR)
 
 FORCE:

@@ -12,7 +12,8 @@ def main():
     if len(sys.argv) != 5:
         sys.exit("usage: unreset_register.py DESIGN.json OUTPUT_DIR FILE REGISTER")
     design, output_dir, target, register = sys.argv[1:]
-    root = os.path.dirname(os.path.abspath(design))
+    # file names in a description are taken from the project's root, where make runs
+    root = os.getcwd()
     with open(design) as handle:
         files = json.load(handle)["files"]
     if target not in files:
