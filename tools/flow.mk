@@ -227,13 +227,44 @@ $(BUILD_DIR)/compare/registers.txt: $(HASH_DIR)/compare
 	mv $@.new $@
 	@echo "compare: $$(wc -l < $@) registers changed"; cat $@
 
-# The released final netlist against the patched RTL must fail exactly at
-# the registers that the compare found, and nowhere else.
+# The released final netlist must fail against release 1.1 exactly at the
+# registers that the compare found. A job with the patched RTL as the
+# reference and registers free ended with no answer (exit 2 after 1,255 s,
+# and after 538 s with the released synthesis as hints), because no relation
+# between the registers holds once two of them differ. The reference is
+# therefore the ECO's final netlist, which the equivalence target proves
+# equal to the patched RTL, and registers are paired by name, as both
+# layouts keep the synthesized register names.
 RELEASED_EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence_released
+SCAN_OUT_AS_WIRE = perl -0pe 's/(module $(DESIGN_TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/; s/^(\s*)output(\s+\[\d+:0\]\s+scan_out\s*;)/$$1wire$$2/m'
 
-equivalence-released: $(RELEASED_DIR)/final/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).v $(BUILD_DIR)/compare/registers.txt
-	$(call equivalence_job,$(RELEASED_EQUIV_DIR),$(RELEASED_DIR)/final/$(DESIGN_TOP).v)
-	echo "max_reported_differences: 1000" >> $(RELEASED_EQUIV_DIR)/job.yaml
+equivalence-released: $(RELEASED_DIR)/final/$(DESIGN_TOP).v $(BUILD_DIR)/final/$(DESIGN_TOP).v $(BUILD_DIR)/compare/registers.txt
+	rm -rf $(RELEASED_EQUIV_DIR)
+	mkdir -p $(RELEASED_EQUIV_DIR)/inputs
+	$(SCAN_OUT_AS_WIRE) $(BUILD_DIR)/final/$(DESIGN_TOP).v > $(RELEASED_EQUIV_DIR)/inputs/eco.v
+	$(SCAN_OUT_AS_WIRE) $(RELEASED_DIR)/final/$(DESIGN_TOP).v > $(RELEASED_EQUIV_DIR)/inputs/released.v
+	cp $(COMPARE_DIR)/inputs/reference.v.boxes $(RELEASED_EQUIV_DIR)/inputs/boxes.v
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/eco.v', 'inputs/boxes.v']"; \
+	  echo "  - ['inputs/released.v', 'inputs/boxes.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "registers: paired"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "max_reported_differences: 1000"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(NUM_THREADS)"; \
+	  echo "report_json: report.json"; \
+	} > $(RELEASED_EQUIV_DIR)/job.yaml
 	@cd $(RELEASED_EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; \
 	tail -2 eqcheck.log; \
@@ -243,7 +274,7 @@ equivalence-released: $(RELEASED_DIR)/final/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIG
 	  echo "equivalence-released: the released netlist differs at other points than the changed registers"; \
 	  diff $(RELEASED_EQUIV_DIR)/points.txt $(BUILD_DIR)/compare/registers.txt; exit 1; \
 	fi
-	@echo "equivalence-released: the 1.0 netlist fails against the patched RTL at exactly these points:"; \
+	@echo "equivalence-released: the 1.0 final netlist differs from release 1.1 at exactly these registers:"; \
 	cat $(RELEASED_EQUIV_DIR)/points.txt
 
 .PHONY: equivalence-released
