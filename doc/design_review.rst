@@ -4,8 +4,10 @@ IMPU design review
 Each finding below is a concrete case that the plan failed before any design work began, when it
 was worked through step by step against the requirements and its budgets were recomputed. Findings
 R1 to R15 were fixed in the plan. Findings S1 to S5 are behaviours that the fixed plan still left
-undefined, and they are settled by the rules in *IMPU specification*, Decisions. Every finding
-names the bench run, model or flow run that covers it.
+undefined, and they are settled by the rules in *IMPU specification*, Decisions. Findings E1 to
+E3 come from the same review of release 1.1, the address type check made as an ECO on the 1.0
+layout (*IMPU specification*, Release 1.1: address type). Every finding names the bench run, model
+or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,33 @@ names the bench run, model or flow run that covers it.
      - medium
      - Settled by decision 5. One region must contain it with both enables set.
      - faults run with atomics against read-only and write-only regions
+   * - E1
+     - At 8 lanes the lookup queue is often empty. An AT 10 write that arrives at an idle block goes
+       past the queue, and if the new fault bit lived only in the queue entries the write would pass
+       unchecked, or the AT 00 request after it would pick up the stale bit and be blocked.
+     - high
+     - The fault travels in the lookup request's own ``unsupported``, ``read`` and ``write`` bits,
+       which feed the queue and the path past an empty queue alike, so every request carries its
+       own and none is left behind for a later one.
+     - address_type_queue run (an AT 10 write into an idle block followed at once by an AT 00
+       write, an AT 01 read inside a queued burst, at 8 lanes) on the patched RTL and, in
+       sign-off's gate simulation, on the ECO netlist
+   * - E2
+     - A new AT bit for each queue entry adds 64 core flops. With the tree frozen and no spare
+       cells, their clock pins change leaf loads and skew, and as plain flops they sit on no chain,
+       or as scan flops they change the 32 chains.
+     - medium
+     - The fault is folded into bits that the request already carries (``unsupported`` with an
+       access bit, a code that no 1.0 request has), so no flop is added.
+     - ECO sign-off's ``[frozen]`` clock_tree item (0 changes), the scan shift run through all 32
+       chains of the ECO layout (28,974 flops) and the chain check
+   * - E3
+     - The routed 1.0 layout fills every free site with filler or decap cells, so a new cell
+       either fails legalization or displaces a 1.0 cell, and the ``[frozen]`` placement item fails.
+     - medium
+     - The ECO stage removes the fill in a window of 2 um around each new cell's place, legalizes
+       the new cells with every released cell locked, and fills again. The ``[frozen]`` placement
+       item leaves fill out by itself, and its exceptions list only the three cells that the ECO
+       removed as dead, with the reason.
+     - ECO sign-off's ``[frozen]`` placement item with its exceptions (0 cells moved), its placement
+       check, and the ``cells_moved`` goal (at most 0)

@@ -603,6 +603,19 @@ view with the final layout:
 The check is also run on a copy of the abstract with one ``rx_`` pin moved, and ``make handoff``
 fails unless exactly that pin is reported.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the address type check as an ECO on the 1.0 layout, and ``make handoff`` builds
+its views in ``build/impu_eco1/handoff`` as it does for 1.0. Nothing changes at the pins. The
+abstract, the pin order and the SDC of both modes are byte for byte those of 1.0, and so are the
+outline, the pin shapes, the supply grid and the clock tree. The netlist differs by the 21 cells
+that the ECO adds and the 3 it removes, and the SPEF by their nets. The six timing models keep the
+same pins and arcs, and no table value moves by more than 2.2 ps (func and shift at the slow
+corner, 1.8 ps at the typical one). At the fast corner one table template has one breakpoint
+fewer. The top should take the 1.1 views in place of the 1.0 ones, and nothing else in these
+notes changes.
+
 What the top must measure
 -------------------------
 

@@ -132,6 +132,10 @@ from bit 0 of the doubleword (no byte swapping).
    * - Length
      - 9:0
      - payload length in doublewords, 0 meaning 1024
+   * - AT (address type), from release 1.1
+     - 11:10
+     - a memory request passes only with AT 00 (untranslated), see `Protection check`_; ignored
+       on completions and messages
    * - Requester ID (requests), Completer ID (completions)
      - 63:48
      - bus 63:56, device 55:51, function 50:48
@@ -280,9 +284,11 @@ contains the request when base <= first page and last page <= limit. A region wi
 limit contains nothing and overlaps nothing. The access needs the read enable (MRd), the write enable
 (MWr), or both (AtomicOp).
 
-A memory request passes when protection is enabled (``CTRL.enable``), its stream entry gives a
-context, it is in range, and some enabled region of that context contains it and permits its access.
-Otherwise it is blocked with the first fault of this list that applies:
+A memory request passes when protection is enabled (``CTRL.enable``), its address type is 00 (from
+release 1.1), its stream entry gives a context, it is in range, and some enabled region of that
+context contains it and permits its access. Otherwise it is blocked with the first fault of this list
+that applies, where ``ADDRESS_TYPE`` (code 9, from release 1.1) is checked second after
+``UNSUPPORTED``, ahead of ``TABLE_ECC``:
 
 .. list-table:: Fault types
    :header-rows: 1
@@ -318,6 +324,10 @@ Otherwise it is blocked with the first fault of this list that applies:
    * - 8
      - ``BUFFER_ECC``
      - a beat left with ``tx_data_poison`` (logged at egress, the TLP is not blocked)
+   * - 9
+     - ``ADDRESS_TYPE``, from release 1.1
+     - the request's AT (``rx_hdr[11:10]``) is not 00, checked after ``UNSUPPORTED`` and before
+       ``TABLE_ECC``
 
 Each blocked request, and each poisoned beat, writes one fault record. The check of a request uses
 the tables as they stand when its lookup starts. A table change answered by its B response applies

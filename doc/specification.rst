@@ -541,6 +541,56 @@ follow them.
 5. An AtomicOp passes only if one region contains it and has both its read and write enables set. A
    read-only region and a write-only region that both contain it do not pass it.
 
+Release 1.1: address type
+-------------------------
+
+Release 1.0 passed a request's Address Type (AT, ``rx_hdr[11:10]``) through unchanged. The fabric
+behind the bridge has no address translation services and takes a request marked Translated (AT 10)
+as already translated, so a device that sets AT could reach memory past the fabric's translation.
+From release 1.1 a memory request whose AT is not 00 is blocked with fault ``ADDRESS_TYPE`` (code 9),
+checked after ``UNSUPPORTED`` and before ``TABLE_ECC``. It is blocked like every other fault: a write
+is dropped and its data credits return, a read or AtomicOp leaves flagged for a Completer Abort, and
+one record is logged. Completions stay unchecked and messages stay ``UNSUPPORTED``.
+
+The change is an ECO on the 1.0 layout, so it must add no flop. The clock tree and the 32 scan
+chains then stay as released. We fold the new fault into two bits that every lookup already
+carries. The ingress decodes AT from its header register (never from the ``rx_`` pins, whose paths
+have the least slack) and sets the lookup's ``unsupported`` bit for a memory request with AT other
+than 00, while that request keeps its ``read`` and ``write`` bits. In release 1.0 only TLP kinds
+that are not handled set ``unsupported``, and those have neither access bit, so ``unsupported``
+together with an access bit is a code that no 1.0 request can have. The stream step's fault choice
+reads it after ``DISABLED``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``unsupported``
+     - ``read`` or ``write``
+     - fault
+   * - 0
+     - any
+     - the 1.0 checks (``TABLE_ECC`` onwards)
+   * - 1
+     - 0
+     - ``UNSUPPORTED``
+   * - 1
+     - 1
+     - ``ADDRESS_TYPE``
+
+The bits are written into the lookup request in the cycle after the header register, and the same
+request feeds the lookup queue and the path past an empty queue, so both carry the fault with their
+own request and no later request can pick it up. The region check treats code 9 as it treats every
+stream-step fault other than ``RANGE``: no region read, and the fault goes to the verdict and the
+record unchanged, with the record's other fields filled as for ``UNSUPPORTED``.
+
+Compared with the 1.0 synthesis, the patched RTL changes the next state of two registers only,
+``u_ingress.lookup_unsupported`` and ``u_stream_lookup.context_fault[3]`` (which 1.0 holds at 0).
+Their fan-in cones in the patched synthesis have 21 cells, which is the estimate that the ECO's
+sign-off bounds at twice. The ECO copies those cones into the 1.0 final database and removes the
+three cells that then drive nothing (the tie cell of ``context_fault[3]`` and two gates of the old
+``lookup_unsupported`` cone). The sources of 1.0 stay as they are, and the RTL, model and testbench
+changes are the patches in ``eco/``.
+
 Verification
 ------------
 
