@@ -160,7 +160,7 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
      end
      done = 0;
      fork
-@@ -2460,7 +2469,394 @@
+@@ -2460,7 +2469,404 @@
      for (int c = 0; c < 3; c++) tx_grant_stall[c] = 0;
      wait_drained(40000);
      check_credits_home();
@@ -248,6 +248,7 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
 +    logic [15:0] mismatch;
 +    logic [15:0] single_stream;
 +    logic [15:0] stream_broken;
++    logic [15:0] stream_hidden;
 +    logic [15:0] region_broken;
 +    tlp_entry items [$];
 +
@@ -289,10 +290,17 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
 +    mismatch = requester_id(4, 8, 2);
 +    single_stream = requester_id(3, 11, 0);
 +    stream_broken = requester_id(3, 9, 0);
++    stream_hidden = requester_id(3, 12, 0);
 +    region_broken = requester_id(3, 10, 0);
++    set_stream(invalid, 0, 6);
 +    reg_write(ADDRESS_STREAM + 16'(4 * mismatch[7:0]), {10'd0, 6'd5, 8'd5, 7'd0, 1'b1});
 +    arm_injection(0, 2, 1);
 +    set_stream(stream_broken, 1, 5);
++
++    // A double error in unused bits leaves the entry valid and its tag
++    // matching, so only the error flag keeps its context out of the record.
++    arm_injection(0, 20, 1);
++    set_stream(stream_hidden, 1, 5);
 +    arm_injection(0, 3, 0);
 +    set_stream(single_stream, 1, 9);
 +    set_stream(region_broken, 1, 7);
@@ -307,6 +315,8 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
 +      items.delete();
 +      items.push_back(with_address_type(request(KIND_READ, stream_broken, page_address(28'h150), 1), code));
 +      items.push_back(with_address_type(request(KIND_WRITE, stream_broken, page_address(28'h150), 16), code));
++      items.push_back(with_address_type(request(KIND_READ, stream_hidden, page_address(28'h150), 1), code));
++      items.push_back(with_address_type(request(KIND_WRITE, stream_hidden, page_address(28'h150), 16), code));
 +      items.push_back(with_address_type(request(KIND_WRITE, region_broken, page_address(28'h150), 32), code));
 +      items.push_back(with_address_type(request(KIND_ATOMIC, region_broken, page_address(28'h150), 2), code));
 +      items.push_back(with_address_type(request(KIND_READ, single_stream, page_address(28'h150), 1), code));
@@ -556,7 +566,7 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
    endtask
  
    // A beat with no TLP in progress breaks the ingress protocol. This case is run
-@@ -2478,26 +2874,70 @@
+@@ -2478,26 +2884,70 @@
      check_credits_home();
    endtask
  
