@@ -160,7 +160,7 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
      end
      done = 0;
      fork
-@@ -2460,7 +2469,404 @@
+@@ -2460,7 +2469,412 @@
      for (int c = 0; c < 3; c++) tx_grant_stall[c] = 0;
      wait_drained(40000);
      check_credits_home();
@@ -500,6 +500,7 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
 +    int waits [$];
 +    bit queued [$];
 +    int blocked_queued;
++    int released_latency;
 +
 +    program_basic();
 +    cycles(20);
@@ -513,6 +514,13 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
 +    measure_reference(OUTCOME_ABORT, with_address_type(request(KIND_READ, main_requester, page_address(28'h40), 16), 2'b01));
 +    $display("E1 idle references: dropped write %0d, write %0d, read %0d, aborted read %0d cycles",
 +             reference_delay[OUTCOME_DROP], reference_delay[OUTCOME_WRITE], reference_delay[OUTCOME_READ], reference_delay[OUTCOME_ABORT]);
++
++    // The references only show the path against release 1.0, where an idle
++    // lookup goes straight past the empty queue and a write leaves after these
++    // latencies. The ECO adds no register on the header path, so they must hold.
++    released_latency = (lanes == 8) ? 13 : (lanes == 16) ? 11 : 10;
++    if (reference_delay[OUTCOME_WRITE] - 1 != released_latency)
++      fail($sformatf("E1: a write into an idle block left after %0d cycles, %0d in release 1.0", reference_delay[OUTCOME_WRITE] - 1, released_latency));
 +
 +    // An AT 10 write into an idle block goes past the empty queue, and an AT 00
 +    // write in the next cycle waits in the queue and must pass.
@@ -566,7 +574,7 @@ diff -ruN a/tb/impu_tb.sv b/tb/impu_tb.sv
    endtask
  
    // A beat with no TLP in progress breaks the ingress protocol. This case is run
-@@ -2478,26 +2884,70 @@
+@@ -2478,26 +2892,70 @@
      check_credits_home();
    endtask
  
