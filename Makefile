@@ -132,6 +132,16 @@ $(BUILD_DIR)/cones.txt: $(BUILD_DIR)/compare/registers.txt $(SYNTH_DIR)/$(DESIGN
 
 $(HASH_DIR)/eco: $(RELEASED_DIR)/final/$(DESIGN_TOP).odb $(BUILD_DIR)/cones.txt flow/functional_eco.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
+
+# The released synthesis with the same edits is the netlist that sign-off
+# proves the ECO's layout against. The patched synthesis is built apart
+# from the released one, so a proof of the layout against it leaves
+# hundreds of registers undecided.
+$(BUILD_DIR)/netlist/$(DESIGN_TOP).v: $(RELEASED_DIR)/synth/$(DESIGN_TOP).v $(BUILD_DIR)/cones.txt scripts/eco_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py $< $(PLATFORM_DIR)/lef.txt $(BUILD_DIR)/cones.txt $@
+
+final: $(BUILD_DIR)/netlist/$(DESIGN_TOP).v
 endif
 
 $(HASH_DIR)/final: $(BUILD_DIR)/6_eco.odb flow/final.tcl $(STAGE_COMMON) FORCE

@@ -50,7 +50,7 @@ for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", module
     else:
         inputs.add(match.group(3))
 
-instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 connection_pattern = re.compile(r"\.(\w+)\((.*?)\)")
 cells = {}
 driver = {}
