@@ -655,6 +655,30 @@ Mixed traffic does not serve the rate, because a correct design gives less than 
 cycle on it. ``make bench`` runs the twelve at the built 8 lanes, and ``make bench-lanes`` runs
 them at 16 and 32 lanes (see `Lane count`_).
 
+Release 1.1 adds two directed tests through its bench patch, and the reference model blocks a
+memory request with AT other than 00 as ``ADDRESS_TYPE``. Sign-off takes at most twelve runs, so
+the two tests follow the faults test in one run (``+test=faults,address_type,address_type_queue``),
+with both resets between them, and each can also run alone. The random requests of the mixed,
+ordering, reset_core, reset_both and axi runs get AT 01, 10 or 11 on about one memory request in
+64. The workload and latency runs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - covers
+   * - address_type
+     - every AT value on MRd (3DW and 4DW), MWr of one and of several beats, AtomicOp, completion
+       (passes) and message (``UNSUPPORTED``); the same with ``CTRL.enable`` 0 (``DISABLED``);
+       ``ADDRESS_TYPE`` ahead of ``TABLE_ECC``, ``NO_CONTEXT``, ``RANGE`` and the region faults;
+       dropped writes' data credits, abort flags, and every record's fields read back
+   * - address_type_queue
+     - finding E1 of *IMPU design review*: an AT 10 write into an idle block followed at once by an
+       AT 00 write, an AT 01 read at position 6 of a queued burst, and a burst behind a table
+       commit. The run measures each request's wait against the one-lookup-every-32/``LANES``
+       rule and fails unless the first request took the path past the empty queue and the others
+       went through it, and unless the log holds exactly the expected records
+
 Every run also carries a monitor of the ingress protocol (*IMPU interface*, Ingress channel) on the
 rx pins. It follows the TLP in progress from the headers that it sees, and fails the run on a beat
 with no TLP in progress, on a header with data without its first beat, on a header with data before
