@@ -16,3 +16,20 @@ impu,setup_slack_ns,0.008984
 impu,synth_cells,83595
 impu,timed_endpoints,124542
 impu,wire_length_um,1.36664e+06
+impu-eco1,bench_cycles,4509
+impu-eco1,bench_latency_cycles,13
+impu-eco1,bench_payload_bits_per_cycle,512
+impu-eco1,bench_rate_pct,100
+impu-eco1,cell_area_um2,18993.1
+impu-eco1,core_area_um2,69007.7
+impu-eco1,die_area_um2,69007.7
+impu-eco1,excepted_endpoints,8
+impu-eco1,exceptions,6
+impu-eco1,hold_slack_ns,0.005659
+impu-eco1,max_delays_ns,0.952
+impu-eco1,period_ns,0.952
+impu-eco1,power_mw,147.951
+impu-eco1,setup_slack_ns,0.005957
+impu-eco1,synth_cells,85286
+impu-eco1,timed_endpoints,124544
+impu-eco1,wire_length_um,1.36709e+06
