@@ -208,8 +208,30 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 18,992
      - `Clean rebuild and release run <11_clean_rebuild_and_release.rst>`_
+   * - release 1.1 ECO stage (flow's extraction)
+     - cf1b192
+     - GDS
+     - +9.1
+     - 0
+     - +12.1
+     -
+     - 0
+     - 18,993
+     - `Release 1.1: the address type ECO <12_release_1_1_eco.rst>`_: 21 cells added, 0 moved
+   * - release 1.1 ECO, whole sign-off run
+     - b425095
+     - sign-off
+     - +6.0
+     -
+     - +5.7
+     - 0
+     - 0
+     - 18,993
+     - `Release 1.1: the address type ECO <12_release_1_1_eco.rst>`_: failed ``equiv`` only,
+       496 registers undecided against the patched synthesis
 
-``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``.
+``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
+and those of the ECO of release 1.1 under the name ``impu-eco1``.
 
 CI (``.ci/run``, ``make ci NUM_THREADS=8``) took 993 s on commit 7392eba, as its landing record
 gave it, and 20 min 55 s on commit 9183c6c from a fresh clone with an empty build folder and an
