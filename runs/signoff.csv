@@ -30,6 +30,6 @@ impu-eco1,max_delays_ns,0.952
 impu-eco1,period_ns,0.952
 impu-eco1,power_mw,147.951
 impu-eco1,setup_slack_ns,0.005957
-impu-eco1,synth_cells,85286
+impu-eco1,synth_cells,83614
 impu-eco1,timed_endpoints,124544
 impu-eco1,wire_length_um,1.36709e+06
