@@ -239,45 +239,55 @@ for {set round 0} {$round < 20} {incr round} {
 # The released rows are full of filler and decap cells, so each new cell
 # gets the fill of a window around its target, and the legalizer then
 # moves only the new cells into those sites.
-set window [ord::microns_to_dbu 2.0]
-set fill {}
+set ::window [ord::microns_to_dbu 2.0]
+set ::fill {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_masters} {
     set box [$inst getBBox]
-    dict set fill [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set ::fill [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set removed_fill 0
-foreach inst $new_insts {
-  lassign [dict get $targets [$inst getName]] x y
-  dict for {name box} $fill {
+
+proc clear_fill {block x y} {
+  set removed 0
+  dict for {name box} $::fill {
     lassign $box x_min y_min x_max y_max
-    if {$x_max > $x - $window && $x_min < $x + $window && $y_max > $y - $window && $y_min < $y + $window} {
+    if {$x_max > $x - $::window && $x_min < $x + $::window && $y_max > $y - $::window && $y_min < $y + $::window} {
       odb::dbInst_destroy [$block findInst $name]
-      dict unset fill $name
-      incr removed_fill
+      dict unset ::fill $name
+      incr removed
     }
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  return $removed
 }
-puts $summary "filler and decap cells taken out: $removed_fill"
 
-set new_names {}
-foreach inst $new_insts {
-  dict set new_names [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Every cell but the new ones is locked while the new ones are legalized,
+# and keeps its own status afterwards.
+proc legalize_new {block new_names} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM} && ![dict exists $new_names [$inst getName]]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach item $held {
+    [lindex $item 0] setPlacementStatus [lindex $item 1]
   }
 }
-detailed_placement
-foreach inst $locked {
+
+set removed_fill 0
+set new_names {}
+foreach inst $new_insts {
+  lassign [dict get $targets [$inst getName]] x y
+  incr removed_fill [clear_fill $block $x $y]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  dict set new_names [$inst getName] 1
 }
+puts $summary "filler and decap cells taken out: $removed_fill"
+legalize_new $block $new_names
 foreach inst $new_insts {
   lassign [dict get $targets [$inst getName]] x y
   set location [$inst getLocation]
@@ -371,17 +381,21 @@ if {[cone_slack max] < $eco_setup_slack_margin || [cone_slack min] < $eco_hold_s
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_slack_margin {*}$repair_options
   repair_timing -hold -hold_margin $eco_hold_slack_margin {*}$repair_options
-  set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set repair_names {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set repair_names [$inst getName] 1
+      lassign [$inst getLocation] x y
+      puts $summary "filler and decap cells taken out for [$inst getName]: [clear_fill $block $x $y]"
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_new $block $repair_names
   set repaired {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -399,12 +413,6 @@ if {[cone_slack max] < $eco_setup_slack_margin || [cone_slack min] < $eco_hold_s
   }
   global_route -end_incremental
   detailed_route {*}$route_options
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
   puts $summary "repair cells added: [llength $repaired]"
   extract_routes $spef
   puts $summary [slack_line "after repair"]
@@ -423,6 +431,9 @@ foreach inst [$block getInsts] {
 }
 puts $summary "released cells moved: $moved"
 close $summary
+if {$moved > 0} {
+  error "functional ECO: $moved released cells moved, see $report"
+}
 
 check_antennas -report_file [file join $report_dir 6_eco_antenna.rpt]
 write_db [file join $build_dir 6_eco.odb]
