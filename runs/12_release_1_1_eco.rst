@@ -98,7 +98,11 @@ What failed on the way
   10 ps margin. The released layout itself has +9.1 ps on an rx port path, so it repaired that
   path with the released cells held, added 20 hold buffers and took the wires of 473 nets off
   without gaining anything. The step now repairs only when a path through the new cells misses a
-  margin, and that branch has not run on this ECO.
+  margin, and that branch has not run on this ECO. A scratch copy with the hold margin raised to
+  60 ps took it: repair added 69 buffers and moved 13 released cells by itself, although they were
+  held, so since commit 1fb6cb3 the stage stops with an error whenever a released cell has moved.
+  Repair of an ECO whose new paths miss a margin is therefore still open; on this ECO the branch
+  is not taken and the final DEF stayed the same.
 * The whole run above failed ``equiv`` only: with the patched synthesis as ``files.synth``, 496 of
   28,974 registers were undecided (``u_delivery.ecc_corrected`` and others), and 494 when the
   patched text was synthesized like the released one (``synthesize -like``). Both netlists are built

@@ -236,7 +236,10 @@ and those of the ECO of release 1.1 under the name ``impu-eco1``.
 CI (``.ci/run``, ``make ci NUM_THREADS=8``) took 993 s on commit 7392eba, as its landing record
 gave it, and 20 min 55 s on commit 9183c6c from a fresh clone with an empty build folder and an
 empty home folder, with the sixth sign-off run going on beside it. Its final DEF and netlists were
-the same as those of the sixth run.
+the same as those of the sixth run. With the release 1.1 steps added (sign-off's lock, design and
+bench checks of ``impu-eco1``, the ECO stage to GDS, its landing check and both ECO equivalence
+jobs), it passed in 1,933 s (32 min 13 s) on commit de5761a from a fresh clone with an empty home
+folder, while a partial sign-off run and the start of the clean ``make signoff`` shared the machine.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
