@@ -50,6 +50,15 @@ routed 35 nets again and filled the gaps. Sign-off counted 21 cells added, 3 rem
 The paths through the new cells have 406 ps of setup and 53 ps of hold slack, well above the
 release's 10 ps margins, so the stage's repair step did not run.
 
+.. image:: impu_eco1_ingress.png
+   :width: 240
+   :alt: the cone of lookup_unsupported near the west edge, its new cells with lines to the header
+         register bits on the edge and to the register that it feeds
+
+The picture shows the ingress cone: released cells in grey, the fill in light grey, the new cells
+and their connections in orange, and the registers at the cone's ends in blue. It was drawn by
+``scripts/picture_eco.py`` from the ECO's final DEF (second of the areas that it writes).
+
 Before and after
 ----------------
 
