@@ -131,3 +131,38 @@ cases failing, the four-state reset run with its unreset case failing, the hand-
 read-back, ``equivalence`` (the ECO's final netlist against the patched RTL with x free, proved) and
 ``equivalence-released``. The bench on the patched RTL passed every run at 8, 16 and 32 lanes, the
 random-start runs and the stray-beat case.
+
+Release run
+-----------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` ran once from a fresh clone of commit a148dc1,
+with an empty build folder and an empty home folder, and exited 0 after 9,701 s (162 minutes). It
+rebuilt the 1.0 layout with the same final DEF (``fb886866...``), final netlist and synthesized
+netlist as release 1.0, ran the project's checks and the hand-off views, and the whole 1.0 sign-off
+with the release bars. It then copied and patched the sources, built the ECO with the same final
+DEF as above (``714d3165...``), ran the project's checks on it with ``equivalence-released``, and the
+whole ECO sign-off with the release bars. The ECO's sign-off took 88 minutes of the total, longer
+than its first run (its ``crossings`` check alone took 45 minutes against 6).
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS impu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  equivalence: proved
+  equivalence-released: the 1.0 final netlist differs from release 1.1 at exactly these registers:
+  u_ingress.lookup_unsupported$_DFF_P_
+  u_stream_lookup.context_fault[3]$_DFF_P_
+  PASS  frozen       6 of 6 items passed, 214 s
+  PASS  gatesim      24 of 24 items passed, 4454 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS impu-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  make signoff exit 0 after 9701 s
+
+The ECO's figures equal those of its whole run above: setup +5.957 ps, hold +5.659 ps, IR drop
+2.34% and 2.02% at 147.95 mW, 21 cells added, 3 removed, 0 moved, 44 nets rerouted, mutants 96.7%
+and 95% with the survivors 19 and 109, DRC clean beyond stock on 140 of the 696 windows. Its gate
+simulation ran every bench run on the ECO's final netlist from four start states, the combined
+``faults,address_type,address_type_queue`` run among them, so finding E1 is covered on the ECO
+netlist too.
+

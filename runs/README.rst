@@ -229,6 +229,16 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 18,993
      - `Release 1.1: the address type ECO <12_release_1_1_eco.rst>`_: failed ``equiv`` only,
        496 registers undecided against the patched synthesis
+   * - clean ``make signoff``, release bars, 1.0 and 1.1, SIGNOFF PASS for both
+     - a148dc1
+     - sign-off
+     - +9.0 / +6.0
+     -
+     - +5.7 / +5.7
+     - 0
+     - 0
+     - 18,992 / 18,993
+     - `Release 1.1: the address type ECO <12_release_1_1_eco.rst>`_, release run
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 and those of the ECO of release 1.1 under the name ``impu-eco1``.
