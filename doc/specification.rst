@@ -589,7 +589,9 @@ Their fan-in cones in the patched synthesis have 21 cells, which is the estimate
 sign-off bounds at twice. The ECO copies those cones into the 1.0 final database and removes the
 three cells that then drive nothing (the tie cell of ``context_fault[3]`` and two gates of the old
 ``lookup_unsupported`` cone). The sources of 1.0 stay as they are, and the RTL, model and testbench
-changes are the patches in ``eco/``.
+changes are the patches in ``eco/``. The ECO moved no 1.0 cell, and its sign-off configuration
+ended SIGNOFF PASS with the release bars in the clean ``make signoff`` of commit a148dc1, with setup
++5.957 ps, hold +5.659 ps and 2.34% of IR drop.
 
 Verification
 ------------
