@@ -114,8 +114,8 @@ What failed on the way
   is not taken and the final DEF stayed the same.
 * The whole run above failed ``equiv`` only: with the patched synthesis as ``files.synth``, 496 of
   28,974 registers were undecided (``u_delivery.ecc_corrected`` and others), and 494 when the
-  patched text was synthesized like the released one (``synthesize -like``). Both netlists are built
-  apart from the one that the layout came from. ``files.synth`` is now the released synthesis with
+  patched text was synthesized with its operators built as in the released run (see *Tools*, Release
+  1.1). Both netlists are built apart from the one that the layout came from. ``files.synth`` is now the released synthesis with
   the ECO's edits (``scripts/eco_netlist.py``, 83,614 cells), and ``equiv`` then passed in 49 s.
 * The job that proves the 1.0 final netlist against the patched RTL with registers free ended with
   no answer twice (exit 2, after 1,255 s and 538 s). ``equivalence-released`` pairs the 1.0 final
