@@ -15,23 +15,23 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(HASH_DIR)/synth
 
 # layout stages, each from the checkpoint before it
 $(BUILD_DIR)/2_floorplan.odb: $(HASH_DIR)/floorplan
-	$(LAYOUT) -log $(LOG_DIR)/2_floorplan.log flow/floorplan.tcl
+	$(LAYOUT) -log $(LOG_DIR)/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
 
 $(BUILD_DIR)/3_pdn.odb: $(HASH_DIR)/pdn
-	$(LAYOUT) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
+	$(LAYOUT) -log $(LOG_DIR)/3_pdn.log $(FLOW_SCRIPTS)/pdn.tcl
 
 $(BUILD_DIR)/4_place.odb: $(HASH_DIR)/place
-	$(LAYOUT) -log $(LOG_DIR)/4_place.log flow/place.tcl
+	$(LAYOUT) -log $(LOG_DIR)/4_place.log $(FLOW_SCRIPTS)/place.tcl
 
 $(BUILD_DIR)/5_cts.odb: $(HASH_DIR)/cts
-	$(LAYOUT) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
+	$(LAYOUT) -log $(LOG_DIR)/5_cts.log $(FLOW_SCRIPTS)/cts.tcl
 
 $(BUILD_DIR)/6_route.odb: $(HASH_DIR)/route
-	$(LAYOUT) -log $(LOG_DIR)/6_route.log flow/route.tcl
+	$(LAYOUT) -log $(LOG_DIR)/6_route.log $(FLOW_SCRIPTS)/route.tcl
 
-ifeq ($(RELEASE),1.0)
+ifneq ($(RELEASE),1.1)
 $(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
-	$(LAYOUT) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
+	$(LAYOUT) -log $(LOG_DIR)/6_eco.log $(FLOW_SCRIPTS)/eco.tcl
 else
 $(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
 	ECO_START=$(RELEASED_DIR)/final/$(DESIGN_TOP).odb ECO_CONES=$(BUILD_DIR)/cones.txt \
@@ -40,20 +40,20 @@ $(BUILD_DIR)/6_eco.odb: $(HASH_DIR)/eco
 endif
 
 $(BUILD_DIR)/final/$(DESIGN_TOP).def: $(HASH_DIR)/final
-	$(LAYOUT) -log $(LOG_DIR)/7_final.log flow/final.tcl
+	$(LAYOUT) -log $(LOG_DIR)/7_final.log $(FLOW_SCRIPTS)/final.tcl
 
 # hand-off views, a session for each mode and corner
 # A timing view is named by its mode and corner (impu_func_slow.lib), and
 # the constraints by the mode.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) VIEW=timing \
-	  $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*.log flow/handoff.tcl
+	  $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*.log $(FLOW_SCRIPTS)/handoff.tcl
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	MODE=$* VIEW=constraints $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*_sdc.log flow/handoff.tcl
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	MODE=$* VIEW=constraints $(LAYOUT) -log $(LOG_DIR)/8_handoff_$*_sdc.log $(FLOW_SCRIPTS)/handoff.tcl
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt &: $(BUILD_DIR)/final/$(DESIGN_TOP).def flow/abstract.tcl
-	$(LAYOUT) -log $(LOG_DIR)/8_handoff_abstract.log flow/abstract.tcl
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.txt &: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(FLOW_SCRIPTS)/abstract.tcl
+	$(LAYOUT) -log $(LOG_DIR)/8_handoff_abstract.log $(FLOW_SCRIPTS)/abstract.tcl
 
 # Read-back check of the hand-off views against the final layout, one
 # session a part, and once on an abstract with a moved pin, which must fail
@@ -145,7 +145,7 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	status=$$?; \
 	tail -3 $(EQUIV_DIR)/eqcheck.log; \
 	if [ $$status -eq 0 ]; then echo "equivalence: proved"; \
-	elif grep -q "^equivalence " $(CURDIR)/signoff/pending; then echo "equivalence: exit $$status, listed in signoff/pending"; \
+	elif grep -q "^equivalence " $(CURDIR)/tb/pending; then echo "equivalence: exit $$status, listed in tb/pending"; \
 	else echo "equivalence: exit $$status, not proved"; exit 1; fi
 
 .PHONY: equivalence
