@@ -5,12 +5,19 @@ NUM_THREADS ?= 8
 
 # Release 1.0 is built from the sources. Release 1.1 is an ECO on the 1.0
 # final database, built by the same rules with RELEASE=1.1 in a folder of
-# its own from a patched copy of the sources (make eco-source).
+# its own from a patched copy of the sources (make eco-source). Release 2.0
+# is the 32-lane derivative (level impu32), laid out afresh with RELEASE=2.0
+# from a copy of the release 1.1 sources with the patches of eco/impu32, and
+# from a copy of the layout scripts with the patches of flow/impu32.
 RELEASE ?= 1.0
 BUILD_ROOT := $(CURDIR)/build
 RELEASED_DIR := $(BUILD_ROOT)/$(DESIGN_TOP)
 ECO_DIR := $(BUILD_ROOT)/impu_eco1
 ECO_SRC := $(ECO_DIR)/src
+WIDE_DIR := $(BUILD_ROOT)/impu32
+WIDE_SRC := $(WIDE_DIR)/src
+WIDE_FLOW := build/impu32/flow
+FLOW_SCRIPTS := flow
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := $(RELEASED_DIR)
 DESIGN_JSON := design.json
@@ -19,8 +26,13 @@ else ifeq ($(RELEASE),1.1)
 BUILD_DIR := $(ECO_DIR)
 DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(ECO_SRC))/design.json
 SIGNOFF_CONFIG := signoff/impu_eco1.toml
+else ifeq ($(RELEASE),2.0)
+BUILD_DIR := $(WIDE_DIR)
+DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(WIDE_SRC))/design.json
+SIGNOFF_CONFIG := signoff/impu32.toml
+FLOW_SCRIPTS := $(WIDE_FLOW)
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 2.0)
 endif
 PLATFORM_DIR := $(BUILD_ROOT)/platform
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -50,13 +62,15 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DI
 RELEASED_RTL_FILES := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ifeq ($(RELEASE),1.0)
 RTL_FILES := $(RELEASED_RTL_FILES)
-else
+else ifeq ($(RELEASE),1.1)
 RTL_FILES := $(patsubst $(CURDIR)/%,$(ECO_SRC)/%,$(RELEASED_RTL_FILES))
+else
+RTL_FILES := $(patsubst $(CURDIR)/%,$(WIDE_SRC)/%,$(RELEASED_RTL_FILES))
 endif
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 PLATFORM_FILES := $(PLATFORM_DIR)/lef.txt $(PLATFORM_DIR)/liberty_slow.txt $(PLATFORM_DIR)/liberty_typical.txt \
   $(PLATFORM_DIR)/liberty_fast.txt $(PLATFORM_DIR)/gds.txt $(PLATFORM_DIR)/asap7_tech_7m.lef
-STAGE_COMMON := flow/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_FILES)
+STAGE_COMMON := $(FLOW_SCRIPTS)/settings.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_FILES)
 
 export DESIGN_TOP NUM_THREADS BUILD_DIR PLATFORM_DIR SYNTH_DIR SDC_FUNC SDC_SHIFT RTL_FILES
 export TMPDIR ?= /tmp
@@ -101,23 +115,23 @@ route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(BUILD_DIR)/final/$(DESIGN_TOP).gds
 
-ifeq ($(RELEASE),1.0)
-$(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
+ifneq ($(RELEASE),1.1)
+$(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/place: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/place: $(BUILD_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/cts: $(BUILD_DIR)/4_place.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/cts: $(BUILD_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/route: $(BUILD_DIR)/5_cts.odb flow/route.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/route: $(BUILD_DIR)/5_cts.odb $(FLOW_SCRIPTS)/route.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/eco: $(BUILD_DIR)/6_route.odb flow/eco.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/eco: $(BUILD_DIR)/6_route.odb $(FLOW_SCRIPTS)/eco.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
 else
@@ -144,7 +158,7 @@ $(BUILD_DIR)/netlist/$(DESIGN_TOP).v: $(RELEASED_DIR)/synth/$(DESIGN_TOP).v $(BU
 final: $(BUILD_DIR)/netlist/$(DESIGN_TOP).v
 endif
 
-$(HASH_DIR)/final: $(BUILD_DIR)/6_eco.odb flow/final.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/final: $(BUILD_DIR)/6_eco.odb $(FLOW_SCRIPTS)/final.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
 # The patches in eco/ are applied to a copy of the 1.0 sources, whose
@@ -163,6 +177,34 @@ $(ECO_SRC)/design.json: design.json $(RELEASED_RTL_FILES) $(wildcard tb/*.sv) $(
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC))
 
 $(patsubst $(CURDIR)/%,$(ECO_SRC)/%,$(RELEASED_RTL_FILES)): $(ECO_SRC)/design.json ;
+
+# The 32-lane copy takes the release 1.1 patches first, then its own. Its
+# layout scripts are the 1.0 ones with the 32-lane settings patched in, so
+# no input of a 1.0 stage changes.
+WIDE_PATCHES := $(sort $(wildcard eco/impu32/*.patch))
+WIDE_FLOW_PATCHES := $(sort $(wildcard flow/impu32/*.patch))
+WIDE_FLOW_FILES := $(addprefix $(WIDE_FLOW)/,$(notdir $(wildcard flow/*.tcl)))
+
+.PHONY: wide-source
+
+wide-source: $(WIDE_SRC)/design.json $(WIDE_FLOW)/settings.tcl
+
+$(WIDE_SRC)/design.json: design.json $(RELEASED_RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) $(WIDE_PATCHES) scripts/eco_design.py
+	rm -rf $(WIDE_SRC)
+	mkdir -p $(WIDE_SRC)
+	cp -r rtl tb design.json $(WIDE_SRC)/
+	for patch in $(ECO_PATCHES) $(WIDE_PATCHES); do patch -p1 -s -d $(WIDE_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(WIDE_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(WIDE_SRC))
+
+$(patsubst $(CURDIR)/%,$(WIDE_SRC)/%,$(RELEASED_RTL_FILES)): $(WIDE_SRC)/design.json ;
+
+$(WIDE_FLOW)/settings.tcl: $(wildcard flow/*.tcl) $(WIDE_FLOW_PATCHES)
+	rm -rf $(WIDE_FLOW)
+	mkdir -p $(WIDE_FLOW)
+	cp flow/*.tcl $(WIDE_FLOW)/
+	for patch in $(WIDE_FLOW_PATCHES); do patch -p1 -s -d $(WIDE_FLOW) < $$patch || exit 1; done
+
+$(filter-out $(WIDE_FLOW)/settings.tcl,$(WIDE_FLOW_FILES)): $(WIDE_FLOW)/settings.tcl ;
 
 # tool commands and rules
 include tools/flow.mk
@@ -211,8 +253,14 @@ picture: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 
 # targets that the sign-off command does not measure
 # The ECO keeps the released outline, so its floorplan is the 1.0 one.
-targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def
-	DEF=$(RELEASED_DIR)/2_floorplan.def OUTLINE=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
+ifeq ($(RELEASE),1.1)
+OUTLINE_DEF := $(RELEASED_DIR)/2_floorplan.def
+else
+OUTLINE_DEF := $(BUILD_DIR)/2_floorplan.def
+endif
+
+targets: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(OUTLINE_DEF)
+	DEF=$(OUTLINE_DEF) OUTLINE=1 PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 	DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit tests/check_targets.tcl
 
 # The feed points in the sign-off configuration come from the bump map and
@@ -227,8 +275,8 @@ bump-sources: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 
 # landing check of the routed layout, and once on a layout that must fail it
 landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
-	python3 tests/check_landing.py $(BUILD_DIR)/reports/7_final_figures.txt signoff/pending
-	@if python3 tests/check_landing.py tests/cases/routed_with_violations.txt signoff/pending > $(BUILD_DIR)/landing_bad.log; then \
+	python3 tests/check_landing.py $(BUILD_DIR)/reports/7_final_figures.txt tb/pending
+	@if python3 tests/check_landing.py tests/cases/routed_with_violations.txt tb/pending > $(BUILD_DIR)/landing_bad.log; then \
 	  echo "landing: the check passed a layout with router violations and negative slack"; exit 1; \
 	fi
 	python3 tests/cases/upper_metal_gds.py $(BUILD_DIR)/final/$(DESIGN_TOP).gds $(BUILD_DIR)/upper_metal.gds
@@ -237,37 +285,100 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	fi
 	@rm -f $(BUILD_DIR)/upper_metal.gds
 
+# Releases 1.0 and 1.1 must rebuild exactly as released, because the 1.1
+# frozen table starts from the rebuilt 1.0 layout and would not see a drift
+# of both. signoff/released.sha256 holds the synthesized, final and sign-off
+# netlists and the final DEF of the release 1.1 run (tag v1.1), which rebuilt
+# both releases from a clean checkout.
+.PHONY: released-hashes
+
+released-hashes: final
+	@grep ' $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))/' signoff/released.sha256 > $(BUILD_DIR)/released.sha256
+	@test -s $(BUILD_DIR)/released.sha256 || { echo "released-hashes: no hash for $(BUILD_DIR)"; exit 1; }
+	@sha256sum --check --strict $(BUILD_DIR)/released.sha256 \
+	  || { echo "released-hashes: release $(RELEASE) does not rebuild as released"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/drifted
+	@head -n 1 $(BUILD_DIR)/released.sha256 | { read -r hash file; cp $$file $(BUILD_DIR)/drifted/; \
+	  echo "// drift" >> $(BUILD_DIR)/drifted/$$(basename $$file); \
+	  echo "$$hash  $(BUILD_DIR)/drifted/$$(basename $$file)"; } > $(BUILD_DIR)/drifted/released.sha256
+	@if sha256sum --check --strict --quiet $(BUILD_DIR)/drifted/released.sha256 > /dev/null 2>&1; then \
+	  echo "released-hashes: a netlist with one more line passed"; exit 1; fi
+	@rm -rf $(BUILD_DIR)/drifted
+	@echo "released-hashes: release $(RELEASE) rebuilds as released, and a drifted copy fails"
+
 # Sign-off rebuilds every stage of release 1.0 to the final layout and runs
-# every check, then does the same for the ECO of release 1.1.
+# every check, then does the same for the ECO of release 1.1 and for the
+# 32-lane level of release 2.0.
 SIGNOFF_FLAGS ?=
 RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes \
   bench-protocol-bad equivalence equivalence-planted handoff
 ifeq ($(RELEASE),1.0)
-signoff: final check $(RELEASE_CHECKS)
+signoff: final released-hashes check $(RELEASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) eco-source
 	$(MAKE) RELEASE=1.1 signoff
+	$(MAKE) RELEASE=2.0 signoff
+else ifeq ($(RELEASE),1.1)
+signoff: final released-hashes $(RELEASE_CHECKS) equivalence-released
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 else
-signoff: final $(RELEASE_CHECKS) equivalence-released
+WIDE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-protocol-bad \
+  equivalence equivalence-planted lane-count
+signoff: final check $(WIDE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 endif
 
-# checks of every landing, on release 1.0 and on the ECO of release 1.1
+# Lane count of the 32-lane level, in its netlist and in every bench run. The
+# 8-lane release 1.0 netlist and bench logs must fail the same check.
+.PHONY: lane-count
+
+lane-count: $(SYNTH_DIR)/$(DESIGN_TOP).v bench bench-random-start bench-protocol-bad
+	@netlist=$(BUILD_DIR)/final/$(DESIGN_TOP).v; test -f $$netlist || netlist=$(SYNTH_DIR)/$(DESIGN_TOP).v; \
+	python3 tests/check_lanes.py --lanes 32 --netlist $$netlist \
+	  --logs $(BENCH_DIR)/logs $(BENCH_DIR)/protocol_bad/stray_beat.log
+	@$(MAKE) --no-print-directory RELEASE=1.0 synth bench > $(BUILD_DIR)/lane_count_released.log 2>&1 \
+	  || { echo "lane-count: release 1.0 synthesis or bench failed ($(BUILD_DIR)/lane_count_released.log)"; exit 1; }
+	@if python3 tests/check_lanes.py --lanes 32 --netlist $(RELEASED_DIR)/synth/$(DESIGN_TOP).v \
+	    --logs $(BUILD_ROOT)/bench/logs > $(BUILD_DIR)/lane_count_bad.log; then \
+	  echo "lane-count: the check passed the 8-lane netlist and bench logs of release 1.0"; exit 1; \
+	fi
+	@grep -q "^FAIL  netlist .*: 8 region lanes, expected 32" $(BUILD_DIR)/lane_count_bad.log \
+	  && grep -q "^FAIL  logs .*at 8 lanes.*expected 32 lanes" $(BUILD_DIR)/lane_count_bad.log \
+	  || { echo "lane-count: the 8-lane case failed for another reason"; cat $(BUILD_DIR)/lane_count_bad.log; exit 1; }
+	@sed 's/^/8 lanes: /' $(BUILD_DIR)/lane_count_bad.log
+	@echo "lane-count: PASS"
+
+# checks of every landing
+# The function checks of the three levels run side by side. The flow of
+# the current product, release 2.0, runs to GDS with its equivalence and
+# early sign-off. Releases 1.0 and 1.1 are rebuilt to their final layouts
+# and held to the released hashes.
+CI_OUT := $(BUILD_ROOT)/signoff
+CI_FUNCTION := ci-function-impu ci-function-impu-eco1 ci-function-impu32
+
+.PHONY: ci $(CI_FUNCTION)
+
+ci-function-impu:
+	signoff run signoff/impu.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_function
+
+ci-function-impu-eco1:
+	signoff run signoff/impu_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_eco1_function
+
+ci-function-impu32:
+	signoff run signoff/impu32.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci_impu32_function
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_ROOT)/signoff/ci_function
-	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def -j 4 --out $(BUILD_ROOT)/signoff/ci_early
-	$(MAKE) check
-	$(MAKE) final
-	$(MAKE) targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes bench-protocol-bad
-	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
-	$(MAKE) equivalence-planted EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN_TOP).v
-	$(MAKE) eco-source
-	signoff run signoff/impu_eco1.toml --only lock,design,bench -j 4 --out $(BUILD_ROOT)/signoff/ci_eco1_function
-	$(MAKE) RELEASE=1.1 final
-	$(MAKE) RELEASE=1.1 landing equivalence equivalence-released
+	$(MAKE) eco-source wide-source
+	$(MAKE) -j 3 --output-sync=target $(CI_FUNCTION)
+	$(MAKE) RELEASE=2.0 place
+	signoff run signoff/impu32.toml --early $(WIDE_DIR)/4_place.def -j 4 --out $(CI_OUT)/ci_impu32_early
+	$(MAKE) RELEASE=2.0 check final
+	$(MAKE) RELEASE=2.0 targets landing lane-count scan-shift reset-xcheck bench-random-start bench-protocol-bad
+	$(MAKE) RELEASE=2.0 equivalence equivalence-planted
+	$(MAKE) released-hashes
+	$(MAKE) RELEASE=1.1 released-hashes
 
 clean:
-	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(PLATFORM_DIR)
+	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(WIDE_DIR) $(PLATFORM_DIR)
 
 FORCE:
