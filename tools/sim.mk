@@ -106,3 +106,22 @@ bench-random-start: $(BENCH_DIR)/files.f
 	  done; \
 	done; \
 	exit $$failed
+
+# The latency run again with the slot phase monitor as a second top, which
+# lists every TLP with the slot phase of its cycle 0 and its latency.
+LATENCY_PHASES_DIR ?= $(BENCH_DIR)/latency_phases
+
+.PHONY: latency-phases-run
+
+latency-phases-run: $(BENCH_DIR)/files.f tests/slot_phase_monitor.sv
+	@rm -rf $(LATENCY_PHASES_DIR)
+	@mkdir -p $(LATENCY_PHASES_DIR)
+	@poppy sim -f $(BENCH_DIR)/files.f $(CURDIR)/tests/slot_phase_monitor.sv --top impu_tb --top slot_phase_monitor \
+	  --timescale 1ns/1ps --seed $(BENCH_SEED) --threads $(BENCH_THREADS) --cache $(LATENCY_PHASES_DIR)/poppy \
+	  +test=latency $(BENCH_PERIOD) +slot_phases=$(LATENCY_PHASES_DIR)/slot_phases.txt \
+	  > $(LATENCY_PHASES_DIR)/latency.log 2>&1; \
+	status=$$?; \
+	grep -h "^run\|^FIGURE latency" $(LATENCY_PHASES_DIR)/latency.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(LATENCY_PHASES_DIR)/latency.log)" != "BENCH PASS" ]; then \
+	  echo "latency-phases: the latency run failed ($(LATENCY_PHASES_DIR)/latency.log)"; exit 1; \
+	fi
