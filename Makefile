@@ -244,12 +244,18 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
 	cp $< $@
 
 # README picture of the final layout, cells shaded by unit
+ifeq ($(RELEASE),2.0)
+PICTURE := runs/impu32_units.png
+else
+PICTURE := runs/impu_units.png
+endif
+
 picture: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	@mkdir -p $(LOG_DIR)
-	DEF=$< IMAGE=runs/impu_units.png PLATFORM_DIR=$(PLATFORM_DIR) openroad -python -exit scripts/picture_units.py \
+	DEF=$< IMAGE=$(PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) openroad -python -exit scripts/picture_units.py \
 	  > $(LOG_DIR)/picture_units.log 2>&1 || { tail -5 $(LOG_DIR)/picture_units.log; exit 1; }
 	@grep "^picture_units:" $(LOG_DIR)/picture_units.log
-	@ls -l runs/impu_units.png
+	@ls -l $(PICTURE)
 
 # targets that the sign-off command does not measure
 # The ECO keeps the released outline, so its floorplan is the 1.0 one.
@@ -323,7 +329,7 @@ signoff: final released-hashes $(RELEASE_CHECKS) equivalence-released
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 else
 WIDE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-protocol-bad \
-  equivalence equivalence-planted lane-count
+  equivalence equivalence-planted lane-count latency-phases
 signoff: final check $(WIDE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 endif
@@ -347,6 +353,20 @@ lane-count: $(SYNTH_DIR)/$(DESIGN_TOP).v bench bench-random-start bench-protocol
 	  || { echo "lane-count: the 8-lane case failed for another reason"; cat $(BUILD_DIR)/lane_count_bad.log; exit 1; }
 	@sed 's/^/8 lanes: /' $(BUILD_DIR)/lane_count_bad.log
 	@echo "lane-count: PASS"
+
+# Slot phases of the latency run. A checked request with data must reach the
+# tx pins from both slot phases, and a listing without the late phase must fail.
+.PHONY: latency-phases
+
+latency-phases: latency-phases-run
+	python3 tests/check_slot_phases.py $(LATENCY_PHASES_DIR)/slot_phases.txt
+	@if python3 tests/check_slot_phases.py tests/cases/slot_phases_early_only.txt > $(LATENCY_PHASES_DIR)/early_only.log; then \
+	  echo "latency-phases: the check passed a listing without the late phase"; exit 1; \
+	fi
+	@grep -q "^FAIL .*in the late phase" $(LATENCY_PHASES_DIR)/early_only.log \
+	  || { echo "latency-phases: the early-only case failed for another reason"; cat $(LATENCY_PHASES_DIR)/early_only.log; exit 1; }
+	@echo "early only: $$(grep -h '^FAIL' $(LATENCY_PHASES_DIR)/early_only.log), as expected"
+	@echo "latency-phases: PASS"
 
 # checks of every landing
 # The function checks of the three levels run side by side. The flow of
@@ -373,7 +393,7 @@ ci:
 	$(MAKE) RELEASE=2.0 place
 	signoff run signoff/impu32.toml --early $(WIDE_DIR)/4_place.def -j 4 --out $(CI_OUT)/ci_impu32_early
 	$(MAKE) RELEASE=2.0 check final
-	$(MAKE) RELEASE=2.0 targets landing lane-count scan-shift reset-xcheck bench-random-start bench-protocol-bad
+	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start bench-protocol-bad
 	$(MAKE) RELEASE=2.0 equivalence equivalence-planted
 	$(MAKE) released-hashes
 	$(MAKE) RELEASE=1.1 released-hashes
