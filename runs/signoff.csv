@@ -33,3 +33,21 @@ impu-eco1,setup_slack_ns,0.005957
 impu-eco1,synth_cells,83614
 impu-eco1,timed_endpoints,124544
 impu-eco1,wire_length_um,1.36709e+06
+impu32,bench_cycles,5251
+impu32,bench_latency_cycles,10
+impu32,bench_payload_bits_per_cycle,512
+impu32,bench_rate_pct,100
+impu32,bench_request_rate_pct,100
+impu32,cell_area_um2,21359.5
+impu32,core_area_um2,72734.4
+impu32,die_area_um2,72734.4
+impu32,excepted_endpoints,8
+impu32,exceptions,6
+impu32,hold_slack_ns,0.009439
+impu32,max_delays_ns,0.952
+impu32,period_ns,0.952
+impu32,power_mw,149.796
+impu32,setup_slack_ns,0.025143
+impu32,synth_cells,97474
+impu32,timed_endpoints,133918
+impu32,wire_length_um,1.58695e+06
