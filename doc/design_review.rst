@@ -6,8 +6,9 @@ was worked through step by step against the requirements and its budgets were re
 R1 to R15 were fixed in the plan. Findings S1 to S5 are behaviours that the fixed plan still left
 undefined, and they are settled by the rules in *IMPU specification*, Decisions. Findings E1 to
 E3 come from the same review of release 1.1, the address type check made as an ECO on the 1.0
-layout (*IMPU specification*, Release 1.1: address type). Every finding names the bench run, model
-or flow run that covers it.
+layout (*IMPU specification*, Release 1.1: address type). Findings G1 to G5 come from the review
+of release 2.0, the 32-lane level ``impu32`` (*IMPU specification*, Release 2.0: 32 lanes). Every
+finding names the bench run, model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,53 @@ or flow run that covers it.
        removed as dead, with the reason.
      - ECO sign-off's ``[frozen]`` placement item with its exceptions (0 cells moved), its placement
        check, and the ``cells_moved`` goal (at most 0)
+   * - G1
+     - The 32-lane copy keeps ``LANES`` at 8, through a missed edit or a design description that
+       names the released RTL. The bench reads the lane count from ``BUILD`` and rates against
+       ``LANES/32``, so it prints 100%, 512 bits and 13 cycles, and every goal of ``impu32`` passes
+       on an 8-lane build.
+     - high
+     - The 32-lane bench prints ``FIGURE request_rate_pct`` (requests per hundred cycles, without
+       the lane count), which the limits of ``impu32`` hold at 99 or more. The design description
+       of ``impu32`` names only the copy's files. The lane-count check fails unless the netlist has
+       32 lanes and every bench run reports 32.
+     - sign-off's goals on ``impu32``, and ``make RELEASE=2.0 lane-count`` (in CI and ``make
+       signoff``), which must also fail on the 8-lane netlist and bench logs of release 1.0
+   * - G2
+     - The 32-lane flow pushes the 1.0 and 1.1 flows out of CI, and a shared script or setting
+       changed for 32 lanes drifts the 1.0 layout. The 1.1 ``[frozen]`` table starts from the
+       rebuilt 1.0 layout and the record allows 2%, so both would still sign off while differing
+       from the releases.
+     - high
+     - The released final DEF and netlist hashes of 1.0 and 1.1 are committed, and ``make signoff``
+       fails on a mismatch. The 32-lane settings are patches on a copy of the scripts, so no 1.0
+       stage input changes.
+     - ``make released-hashes`` and ``make RELEASE=1.1 released-hashes`` (in CI and ``make
+       signoff``, each also failing a drifted copy), and the README's list of the flows that CI runs
+   * - G3
+     - The outline is locked after the first synthesis, and a pipeline patch then redraws the
+       netlist. The die sized from the netlist then exceeds a locked goal that cannot be relaxed.
+     - medium
+     - The outline joins the limits at the 32-lane RTL freeze, after any pipeline patch.
+     - the first synthesis and placement record of ``impu32`` in the runs folder, and *IMPU
+       specification*, Release 2.0: 32 lanes, RTL freeze (the access select stage moved the outline
+       from 245.16 x 294.30 um to 246.24 x 295.38 um)
+   * - G4
+     - The specification's worst case at 32 lanes is 11 cycles (a first beat that just misses its
+       read slot), while the plan counted four free cycles from the measured 10. A four-stage patch
+       gives 15 cycles in the late slot phase, which the latency run may never hit.
+     - medium
+     - At most three cycles may be added, and the latency run shows the worst slot phase. The only
+       pipeline patch adds no cycle to a lookup.
+     - latency run of the 32-lane bench (10 cycles), and ``make RELEASE=2.0 latency-phases``, which
+       records the slot phase of every TLP of that run and fails unless checked requests with data
+       are seen in both phases
+   * - G5
+     - The plan's gap between the macro rows left out the 2 um and 6 um stack gaps (about 25 um, not
+       30), put the verdict gather between channels that abut, and left the ``cfg_`` pins over lanes
+       B, uncounted in its area.
+     - low
+     - Gap figures corrected, the gather counted in the channel nearer the stream lookup, and the
+       ``cfg_`` pins moved over the east strip by the 32-lane floorplan patch.
+     - the floorplan check of ``impu32`` (25.7 um gap, pins on their edges), and the lane-channel
+       density and congestion of the first 32-lane placement in the runs folder

@@ -593,6 +593,111 @@ changes are the patches in ``eco/``. The ECO moved no 1.0 cell, and its sign-off
 ended SIGNOFF PASS with the release bars in the clean ``make signoff`` of commit a148dc1, with setup
 +5.957 ps, hold +5.659 ps and 2.34% of IR drop.
 
+Release 2.0: 32 lanes
+---------------------
+
+Release 2.0 is a second product built from the same sources: the function of release 1.1 with
+``LANES`` at 32, so that the block takes one request a cycle and small TLPs (back-to-back 64-byte
+writes behind a Gen5 x16 port) fill the 512-bit data path. It is level ``impu32``, with top module
+``impu``, the clocks, modes, ports and budgets of ``impu`` and a layout of its own in
+``build/impu32``. Releases 1.0 and 1.1 stay buildable exactly as released, and ``make signoff``
+checks their final DEF and netlists against the hashes in ``signoff/released.sha256``.
+
+Sources
+~~~~~~~
+
+``make RELEASE=2.0`` builds from a copy of the release 1.1 sources with the patches of
+``eco/impu32`` applied in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``01_lanes_32``
+     - ``LANES`` defaults to 32, so the bench and synthesis of the copy build 32 lanes and the
+       testbench still overrides nothing
+   * - ``02_request_rate_figure``
+     - the workload run also prints ``FIGURE request_rate_pct``, the posted-write requests per
+       hundred cycles counted without the lane count, which only a 32-lane build brings to 99 or
+       more
+   * - ``03_access_select``
+     - configuration accesses to the region tables take one more cycle (below)
+
+The layout scripts are copied likewise, with the patch of ``flow/impu32`` that moves the ``cfg_``
+pins over the east strip. No script or setting of release 1.0 is edited, so every input of a 1.0
+stage stays as released.
+
+Floorplan at 32 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is that of release 1.0, sized by the same script from the netlist.
+
+::
+
+   north                                                              cfg_ pins
+   +---------+-----------+---------+---------+-----------+---------+----------+
+   | RT0/RT1 |  lanes A  | RT2/RT3 | RT4/RT5 |  lanes B  | RT6/RT7 | east     |
+   |  (MY)   |  (40 um)  |  (R0)   |  (MY)   |  (40 um)  |  (R0)   | strip    |
+   +---------+-----------+---------+---------+-----------+---------+ AXI      |
+   |                 routing channel, no cells (25.7 um)                      |
+   +---------+-------+-----+---------------+-----+-------+-----+-------+ log  |
+   | ingress | DB0/1 | row | DB2/3   DB4/5 | row | DB6/7 | row | DC0/1 |      |
+   | stream  |       | ch. |               | ch. |       | ch. |       |egress|
+   +---------+-------+-----+---------------+-----+-------+-----+-------+------+
+   south   clocks, resets, scan
+
+The macro stack is 84 + 6 + 84 um of buffer SRAMs and 46.8 + 2 + 46.8 um of region tables, 269.6 um
+in all. The frozen netlist's outline is 295.38 um tall, so 25.7 um is left between the macro rows
+against the 5 um that the floorplan check requires. The north row is 4 x 33.25 + 2 x 40 = 213 um
+wide, which leaves an east strip of 33.2 um in a core 246.24 um wide.
+
+Each lane channel is 40 um by 93.6 um and holds four SEC-DED decoders and 16 lanes, an estimated
+1,470 um2 of cells (39% before taps, tree and repair). The tables RT2/RT3 and RT4/RT5 abut, so there is no
+site between the channels. The verdict gather (three OR trees over the 32 lane results, and the
+table error) is counted in lanes A, the channel nearer the stream lookup. Placement puts
+its registers at the east end of the routing channel instead, beside the descriptor write that takes
+the verdict, and timing is met there. The ``cfg_`` pins sit over the east strip, next to the AXI
+slave and the fault log and clear of lanes B.
+
+The placement of the frozen netlist had 0.45 to 0.58 of cell density in the four halves of the lane
+channels (0.42 to 0.55 at 8 lanes), and its global route put 3,362 gcell edges into the 25% layer reserve, with no
+edge over its full capacity (691 at 8 lanes). The busiest area is the buffer row, as at 8 lanes.
+
+Access select stage
+~~~~~~~~~~~~~~~~~~~
+
+A configuration access reads the accessed table word, merges it with the staged entries and writes
+it back, or returns one entry. At 8 lanes the merge chooses between two groups. At 32 lanes it chose
+among eight, and the read-back among 32 lane entries, so every group's 232-bit word ran to the merge.
+In the first 32-lane layout that put 858 nets between the two lane channels, overflowed global
+routing around lanes B, and missed setup by 292 ps from ``access_table`` to ``region_read_data``
+(*Runs*, first synthesis and placement at 32 lanes). The access now takes one more cycle. In it each
+lane channel registers the accessed word of its own group, and the merge and the read-back take the
+word of the accessed channel. One word a channel crosses between the channels, and the decode's
+error flags are kept for the merge. Lookups wait for a configuration access in any case, so their
+latency does not change, and the access takes one more core cycle.
+
+Latency and slot phase
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline table above gives 11 cycles at 32 lanes for a header whose first beat just misses its
+read slot. The RTL does better, because each bank reads the first beat of a class into the class's
+prefetch register as soon as it is stored, without waiting for the verdict. The beat is ready in
+cycle 4 or 5 and the verdict arrives in cycle 7, so a checked request leaves in cycle 10 in either
+slot phase. Only completions, which skip the lookup, show the phase (6 or 7 cycles with data). The latency
+run at 32 lanes hits both phases with checked requests that carry data (posted writes early,
+AtomicOps late) and measures 10 cycles.
+
+RTL freeze
+~~~~~~~~~~
+
+The 32-lane RTL is frozen at commit 094073e, the last pipeline patch that the first pass called for.
+Its synthesis has 97,474 cells and 16,555 um2 of cells, the scan swap adds 2,283 um2, the taps take
+305 um2 and the macros 25,801 um2, 44,944 um2 in all. At 62% utilization and an aspect of 1.2 the
+floorplan script gives an outline of 246.24 um by 295.38 um (72,734 um2, aspect 1.1996, 61.79%
+with the row and track grid), which is the outline that joins the limits of ``impu32``.
+
 Verification
 ------------
 

@@ -239,6 +239,46 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 18,992 / 18,993
      - `Release 1.1: the address type ECO <12_release_1_1_eco.rst>`_, release run
+   * - ``impu32`` first synthesis, 32 lanes
+     - d951fd1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 16,490
+     - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
+   * - ``impu32`` first pass, routed with 20 violations
+     - d951fd1
+     - detailed route
+     - -291.6 (global-route estimate)
+     - -9,405
+     - -0.8
+     - 5,265
+     - 20
+     - 19,758
+     - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
+   * - ``impu32`` trials: placement density 0.70, 44 um lane channels
+     - d951fd1
+     - global route
+     - -318 / -300
+     -
+     -
+     - 2,911 / 4,122
+     -
+     -
+     - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
+   * - ``impu32`` second pass, access select stage (flow's extraction)
+     - 094073e
+     - GDS
+     - +11.5
+     - 0
+     - +10.9
+     - 3,990
+     - 0
+     - 19,843
+     - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 and those of the ECO of release 1.1 under the name ``impu-eco1``.
