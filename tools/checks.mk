@@ -74,3 +74,44 @@ reset-xcheck: $(CHECK_DESIGN) $(CHECK_RTL) tests/reset_xcheck_tb.sv
 	fi; \
 	echo "unreset cfg_bvalid: $$(grep -h '^RESET XCHECK FAIL' $(RESET_DIR)/unreset.log), exit $$status, as expected"
 	@echo "reset-xcheck: PASS"
+
+# SEC-DED encoder and decoder at every code size of the RTL
+SECDED_DIR := $(CHECK_DIR)/secded
+SECDED_FILES := $(CURDIR)/rtl/impu_pkg.sv $(CURDIR)/rtl/impu_secded_encode.sv
+SECDED_SIM = poppy sim --top secded_decode_tb --timescale 1ns/1ps --seed $(CHECK_SEED) \
+  --threads $(CHECK_THREADS) --cache $(SECDED_DIR)/poppy
+
+# The failing case inverts bit 0 of the syndrome constant of data bit 100 in
+# the 232-bit decoder, the kind of mutant that the top-level testbench missed.
+# A single error in data bit 100 or 101 then leaves bit 100 wrong.
+SECDED_BAD_MESSAGE := 232/9 word 0, data bit 100 flipped: corrected wrong in bit 100
+SECDED_BAD_ERRORS := 232/9 word [0-9]*, data bit 10[01] flipped: corrected wrong in bit 100$$
+
+.PHONY: secded
+
+secded: rtl/impu_pkg.sv rtl/impu_secded_encode.sv rtl/impu_secded_decode.sv tests/secded_decode_tb.sv \
+  tests/cases/broken_secded_decode.py
+	@rm -rf $(SECDED_DIR)
+	@mkdir -p $(SECDED_DIR)
+	python3 tests/cases/broken_secded_decode.py rtl/impu_secded_decode.sv $(SECDED_DIR)/broken/impu_secded_decode.sv 232 100
+	@$(SECDED_SIM) $(SECDED_FILES) $(CURDIR)/rtl/impu_secded_decode.sv $(CURDIR)/tests/secded_decode_tb.sv \
+	  > $(SECDED_DIR)/good.log 2>&1; \
+	status=$$?; \
+	grep "^[0-9]*/[0-9]*: \|^SECDED DECODE" $(SECDED_DIR)/good.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^SECDED DECODE PASS" $(SECDED_DIR)/good.log; then \
+	  echo "secded: FAIL on the RTL ($(SECDED_DIR)/good.log)"; exit 1; \
+	fi
+	@$(SECDED_SIM) $(SECDED_FILES) $(SECDED_DIR)/broken/impu_secded_decode.sv $(CURDIR)/tests/secded_decode_tb.sv \
+	  > $(SECDED_DIR)/broken.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^SECDED DECODE FAIL" $(SECDED_DIR)/broken.log \
+	   || ! grep -q "$(SECDED_BAD_MESSAGE)" $(SECDED_DIR)/broken.log; then \
+	  echo "secded: the test passed a decoder with a wrong syndrome constant ($(SECDED_DIR)/broken.log)"; exit 1; \
+	fi; \
+	if grep "^ERROR" $(SECDED_DIR)/broken.log | grep -qv "$(SECDED_BAD_ERRORS)"; then \
+	  echo "secded: the broken decoder failed for another reason ($(SECDED_DIR)/broken.log)"; \
+	  grep -m 5 "^ERROR" $(SECDED_DIR)/broken.log; exit 1; \
+	fi; \
+	echo "broken decoder: $$(grep -m 1 '$(SECDED_BAD_MESSAGE)' $(SECDED_DIR)/broken.log | sed 's/^.*: 232/232/')," \
+	  "$$(grep -h '^SECDED DECODE FAIL' $(SECDED_DIR)/broken.log), exit $$status, as expected"
+	@echo "secded: PASS"
