@@ -317,7 +317,7 @@ released-hashes: final
 # 32-lane level of release 2.0.
 SIGNOFF_FLAGS ?=
 RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes \
-  bench-protocol-bad equivalence equivalence-planted handoff
+  bench-protocol-bad equivalence equivalence-planted handoff secded
 ifeq ($(RELEASE),1.0)
 signoff: final released-hashes check $(RELEASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
@@ -329,7 +329,7 @@ signoff: final released-hashes $(RELEASE_CHECKS) equivalence-released
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 else
 WIDE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-protocol-bad \
-  equivalence equivalence-planted lane-count latency-phases
+  equivalence equivalence-planted lane-count latency-phases secded
 signoff: final check $(WIDE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 endif
@@ -393,7 +393,7 @@ ci:
 	$(MAKE) RELEASE=2.0 place
 	signoff run signoff/impu32.toml --early $(WIDE_DIR)/4_place.def -j 4 --out $(CI_OUT)/ci_impu32_early
 	$(MAKE) RELEASE=2.0 check final
-	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start bench-protocol-bad
+	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start bench-protocol-bad secded
 	$(MAKE) RELEASE=2.0 equivalence equivalence-planted
 	$(MAKE) released-hashes
 	$(MAKE) RELEASE=1.1 released-hashes
