@@ -823,6 +823,16 @@ alternating with completions of 1 to 4 beats, and repeating mixes with AtomicOps
 payload and completion waits on both. Random mixes with AtomicOps drained up to 15 cycles later on
 the mutant, about 1% of the payload rate, but this specification sets no rate for mixed traffic.
 
+At 32 lanes the mutant check draws from eight region decoders, and in the first whole run of
+``impu32`` one more mutant survived: bit 0 of one data bit's syndrome constant inverted in the
+decoder of group 7. A single-bit error in that data bit, or in the next one, is then corrected
+wrongly. The testbench injects errors into few bit positions of each table, and it is locked for
+release 2.0, so it does not reach this one. ``make secded`` covers it outside the testbench: a unit
+bench of the encoder and decoder at every code size of the RTL (232/9, 64/8, 57/7 and 26/6) flips
+every single bit of 34 words a size and samples 64 double errors a word, and it must fail on a
+decoder copy with this kind of fault. The sign-off's mutant figure still counts the mutant as a
+survivor, because it runs the testbench alone.
+
 Results
 -------
 

@@ -104,7 +104,10 @@ branches. The mutant check caught 28 of 30 (93.3%) and 19 of 20 control mutants 
 survivors are those of release 1.0 (the bank 0 read priority, and the ingress beat count's hold
 path, which only a broken rx protocol reaches). The third is new at 32 lanes: a syndrome constant of
 one data position inverted in the decoder of group 7, which the locked testbench does not reach,
-because its error injection covers few bit positions of that table. The equivalence check proved
+because its error injection covers few bit positions of that table. ``make secded`` (commit 94963e8)
+now covers it with a unit bench of the encoder and decoder at every code size, which passes on the
+RTL and fails on a decoder with that kind of fault (68 wrong decodes). The sign-off's figure is
+unchanged by it, since the mutant check runs the testbench alone. The equivalence check proved
 31,313 registers and 3,499 macro inputs, and gate simulation passed all 12 runs on the synthesized
 and final netlists from four start states each.
 

@@ -279,9 +279,21 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 19,843
      - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
+   * - ``impu32`` first whole sign-off run, SIGNOFF PASS
+     - 094073e
+     - sign-off
+     - +25.1
+     - 0
+     - +9.4
+     - 3,990
+     - 0
+     - 21,359
+     - `Release 2.0: first whole sign-off run <14_impu32_first_signoff.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
-and those of the ECO of release 1.1 under the name ``impu-eco1``.
+those of the ECO of release 1.1 under the name ``impu-eco1``, and those of the first whole run of
+``impu32``. The cell area of the ``impu32`` sign-off row is the sign-off command's, after the tree
+and every repair.
 
 CI (``.ci/run``, ``make ci NUM_THREADS=8``) took 993 s on commit 7392eba, as its landing record
 gave it, and 20 min 55 s on commit 9183c6c from a fresh clone with an empty build folder and an
