@@ -369,14 +369,14 @@ latency-phases: latency-phases-run
 	@echo "latency-phases: PASS"
 
 # checks of every landing
-# The function checks of the three levels run side by side. The flow of
-# the current product, release 2.0, runs to GDS with its equivalence and
-# early sign-off. Releases 1.0 and 1.1 are rebuilt to their final layouts
-# and held to the released hashes.
+# The function checks of the three levels run side by side with the flows.
+# The flow of the current product, release 2.0, runs to GDS with its checks,
+# equivalence and early sign-off, and releases 1.0 and 1.1 are then rebuilt
+# to their final layouts and held to the released hashes.
 CI_OUT := $(BUILD_ROOT)/signoff
-CI_FUNCTION := ci-function-impu ci-function-impu-eco1 ci-function-impu32
+CI_PARTS := ci-function-impu ci-function-impu-eco1 ci-function-impu32 ci-flow
 
-.PHONY: ci $(CI_FUNCTION)
+.PHONY: ci $(CI_PARTS)
 
 ci-function-impu:
 	signoff run signoff/impu.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_function
@@ -387,16 +387,19 @@ ci-function-impu-eco1:
 ci-function-impu32:
 	signoff run signoff/impu32.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci_impu32_function
 
-ci:
-	$(MAKE) eco-source wide-source
-	$(MAKE) -j 3 --output-sync=target $(CI_FUNCTION)
+ci-flow:
 	$(MAKE) RELEASE=2.0 place
 	signoff run signoff/impu32.toml --early $(WIDE_DIR)/4_place.def -j 4 --out $(CI_OUT)/ci_impu32_early
 	$(MAKE) RELEASE=2.0 check final
-	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start bench-protocol-bad secded
+	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start \
+	  bench-protocol-bad secded
 	$(MAKE) RELEASE=2.0 equivalence equivalence-planted
 	$(MAKE) released-hashes
 	$(MAKE) RELEASE=1.1 released-hashes
+
+ci:
+	$(MAKE) eco-source wide-source
+	$(MAKE) -j 4 --output-sync=target $(CI_PARTS)
 
 clean:
 	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(WIDE_DIR) $(PLATFORM_DIR)
