@@ -98,6 +98,7 @@ $(PLATFORM_DIR)/lef.txt: $(RELEASED_DIR)/inputs/platform
 $(filter-out $(PLATFORM_DIR)/lef.txt,$(PLATFORM_FILES)): $(PLATFORM_DIR)/lef.txt
 
 $(RELEASED_DIR)/inputs/platform: scripts/setup_platform.tcl design.json $(KIT_TECH_LEF) FORCE
+	@mkdir -p $(dir $@)
 	$(hash_inputs)
 
 # synthesis
