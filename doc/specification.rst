@@ -692,7 +692,7 @@ AtomicOps late) and measures 10 cycles.
 RTL freeze
 ~~~~~~~~~~
 
-The 32-lane RTL is frozen at commit 094073e, the last pipeline patch that the first pass called for.
+The 32-lane RTL is frozen at commit 5740576, the last pipeline patch that the first pass called for.
 Its synthesis has 97,474 cells and 16,555 um2 of cells, the scan swap adds 2,283 um2, the taps take
 305 um2 and the macros 25,801 um2, 44,944 um2 in all. At 62% utilization and an aspect of 1.2 the
 floorplan script gives an outline of 246.24 um by 295.38 um (72,734 um2, aspect 1.1996, 61.79%

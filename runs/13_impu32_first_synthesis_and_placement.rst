@@ -26,13 +26,13 @@ First synthesis
      -
      -
    * - release 1.1 sources at 32 lanes
-     - d951fd1
+     - 8904d84
      - 97,055
      - 16,490
      - 30,847
      - 2.2%
    * - with the access select stage
-     - 094073e
+     - 5740576
      - 97,474
      - 16,555
      - 31,313
@@ -121,7 +121,7 @@ access anyway. The 32-lane bench passes all 12 runs with it.
 Second pass
 -----------
 
-With the access select stage (commit 094073e) the netlist was synthesized again and taken through the
+With the access select stage (commit 5740576) the netlist was synthesized again and taken through the
 whole flow in 3 min 39 s. The two lane channels now exchange 319 nets, group 6 keeps 255 of its 291
 registers in lanes B, and the north row is no longer where global routing is busiest.
 
@@ -129,8 +129,8 @@ registers in lanes B, and the north row is no longer where global routing is bus
    :header-rows: 1
 
    * - figure
-     - first pass (d951fd1)
-     - second pass (094073e)
+     - first pass (8904d84)
+     - second pass (5740576)
    * - placed setup, SS (estimate)
      - +59.8 ps
      - +54.8 ps

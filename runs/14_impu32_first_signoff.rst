@@ -2,7 +2,7 @@ Release 2.0: first whole sign-off run
 =====================================
 
 The first whole sign-off run of ``impu32`` (``signoff run signoff/impu32.toml -j 4 --record``) took
-the layout of the second pass (RTL of commit 094073e, feed points of commit 66770a7) in both modes.
+the layout of the second pass (RTL of commit 5740576, feed points of commit 5202654) in both modes.
 It ended SIGNOFF PASS with 28 checks passed, in 105 min, and wrote the level's figures to
 ``signoff.csv``. The pending list had the locked single row ``*`` then. Nothing failed under it, so it
 is narrowed to nothing.
@@ -104,7 +104,7 @@ branches. The mutant check caught 28 of 30 (93.3%) and 19 of 20 control mutants 
 survivors are those of release 1.0 (the bank 0 read priority, and the ingress beat count's hold
 path, which only a broken rx protocol reaches). The third is new at 32 lanes: a syndrome constant of
 one data position inverted in the decoder of group 7, which the locked testbench does not reach,
-because its error injection covers few bit positions of that table. ``make secded`` (commit 94963e8)
+because its error injection covers few bit positions of that table. ``make secded`` (commit 417b26b)
 now covers it with a unit bench of the encoder and decoder at every code size, which passes on the
 RTL and fails on a decoder with that kind of fault (68 wrong decodes). The sign-off's figure is
 unchanged by it, since the mutant check runs the testbench alone. The equivalence check proved

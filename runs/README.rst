@@ -240,7 +240,7 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 18,992 / 18,993
      - `Release 1.1: the address type ECO <12_release_1_1_eco.rst>`_, release run
    * - ``impu32`` first synthesis, 32 lanes
-     - d951fd1
+     - 8904d84
      - synthesis
      -
      -
@@ -250,7 +250,7 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 16,490
      - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
    * - ``impu32`` first pass, routed with 20 violations
-     - d951fd1
+     - 8904d84
      - detailed route
      - -291.6 (global-route estimate)
      - -9,405
@@ -260,7 +260,7 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 19,758
      - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
    * - ``impu32`` trials: placement density 0.70, 44 um lane channels
-     - d951fd1
+     - 8904d84
      - global route
      - -318 / -300
      -
@@ -270,7 +270,7 @@ macros and is read after placement, or after the clock tree and its repair in th
      -
      - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
    * - ``impu32`` second pass, access select stage (flow's extraction)
-     - 094073e
+     - 5740576
      - GDS
      - +11.5
      - 0
@@ -280,7 +280,7 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 19,843
      - `Release 2.0: first synthesis and placement at 32 lanes <13_impu32_first_synthesis_and_placement.rst>`_
    * - ``impu32`` first whole sign-off run, SIGNOFF PASS
-     - 094073e
+     - 5740576
      - sign-off
      - +25.1
      - 0
@@ -302,6 +302,16 @@ the same as those of the sixth run. With the release 1.1 steps added (sign-off's
 bench checks of ``impu-eco1``, the ECO stage to GDS, its landing check and both ECO equivalence
 jobs), it passed in 1,933 s (32 min 13 s) on commit de5761a from a fresh clone with an empty home
 folder, while a partial sign-off run and the start of the clean ``make signoff`` shared the machine.
+For release 2.0 CI runs the function checks of ``impu``, ``impu-eco1`` and ``impu32`` side by side
+with its flow part: the 32-lane flow to GDS with early sign-off, the project's 32-lane checks and
+equivalence, then the 1.0 and 1.1 flows to their final layouts against the released hashes. It
+passed in 32 min 38 s on commit 6dd3b1c from a fresh clone with an empty home folder and nothing
+else on the machine. The sign-off command's bench check of ``impu32`` took 1,554 s of it, coverage
+and mutants ended at 1,955 s. The flow part, 1.0 and 1.1 included, ended about 15 minutes after
+the start. The
+fresh build gave the same ``impu32`` final DEF as the whole sign-off run's layout (``d1864d17...``),
+and 1.0 and 1.1 matched their released hashes. The 1.0 and 1.1 project checks beyond the hashes,
+the hand-off views and every whole sign-off run are left to ``make signoff``.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
