@@ -106,3 +106,9 @@ max = 14
 [[goal]]
 figure = "bench_request_rate_pct"
 min = 99.0
+
+# outline at 62% utilization of the frozen 32-lane netlist's 44,944 um2 of cells,
+# scan flops, taps and macros, on the row and track grid's next step (72,734 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 72800.0
