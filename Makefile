@@ -83,10 +83,12 @@ all: final
 # Stages are redone when the content of their inputs changes, not their
 # dates, because build/ outlives the checkout. Each stage's hash file is
 # rewritten only when the hash differs, and the stage depends on that file.
+# The new hash goes to a file named by the shell's process id, because the
+# sign-off's side-by-side chains hash the shared platform inputs at once.
 define hash_inputs
 	@mkdir -p $(HASH_DIR) $(LOG_DIR)
-	@sha256sum $(sort $(filter-out FORCE,$^)) | sed 's| $(CURDIR)/| |' > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(sort $(filter-out FORCE,$^)) | sed 's| $(CURDIR)/| |' > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # technology and libraries
@@ -292,11 +294,12 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 	fi
 	@rm -f $(BUILD_DIR)/upper_metal.gds
 
-# Releases 1.0 and 1.1 must rebuild exactly as released, because the 1.1
-# frozen table starts from the rebuilt 1.0 layout and would not see a drift
-# of both. signoff/released.sha256 holds the synthesized, final and sign-off
-# netlists and the final DEF of the release 1.1 run (tag v1.1), which rebuilt
-# both releases from a clean checkout.
+# Every release must rebuild exactly as released, because the 1.1 frozen
+# table starts from the rebuilt 1.0 layout and would not see a drift of both.
+# signoff/released.sha256 holds the synthesized, final and sign-off netlists
+# and the final DEF of each level: those of 1.0 and 1.1 from the release 1.1
+# run (tag v1.1), and those of 2.0 from the layout of the 32-lane RTL freeze,
+# which a fresh clone rebuilt with the same hashes.
 .PHONY: released-hashes
 
 released-hashes: final
@@ -313,40 +316,69 @@ released-hashes: final
 	@rm -rf $(BUILD_DIR)/drifted
 	@echo "released-hashes: release $(RELEASE) rebuilds as released, and a drifted copy fails"
 
-# Sign-off rebuilds every stage of release 1.0 to the final layout and runs
-# every check, then does the same for the ECO of release 1.1 and for the
-# 32-lane level of release 2.0.
+# Sign-off rebuilds the three levels and runs every check on each. The
+# layouts are built one after another at NUM_THREADS, because a layout repeats
+# exactly only at a fixed thread count. Then the checks and whole sign-off run
+# of 1.0 followed by those of 1.1 go side by side with those of 2.0, each
+# level in its own build and sign-off folders.
+# The two chains log to build/signoff_released.log and build/signoff_wide.log.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes \
   bench-protocol-bad equivalence equivalence-planted handoff secded
-ifeq ($(RELEASE),1.0)
-signoff: final released-hashes check $(RELEASE_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-source
-	$(MAKE) RELEASE=1.1 signoff
-	$(MAKE) RELEASE=2.0 signoff
-else ifeq ($(RELEASE),1.1)
-signoff: final released-hashes $(RELEASE_CHECKS) equivalence-released
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
-else
 WIDE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-protocol-bad \
-  equivalence equivalence-planted lane-count latency-phases secded
-signoff: final check $(WIDE_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+  equivalence equivalence-planted lane-count latency-phases secded handoff
+ifeq ($(RELEASE),1.0)
+.PHONY: signoff-level signoff-released signoff-wide
+
+signoff:
+	$(MAKE) eco-source wide-source
+	$(MAKE) final
+	$(MAKE) RELEASE=1.1 final
+	$(MAKE) RELEASE=2.0 final
+	$(MAKE) -j 2 signoff-released signoff-wide
+
+signoff-released:
+	@echo "signoff: releases 1.0 and 1.1, log in $(BUILD_ROOT)/signoff_released.log"
+	@{ $(MAKE) signoff-level && $(MAKE) RELEASE=1.1 signoff-level; } > $(BUILD_ROOT)/signoff_released.log 2>&1; \
+	  status=$$?; grep -h "^SIGNOFF \|: PASS\|FAIL" $(BUILD_ROOT)/signoff_released.log; \
+	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_released.log; exit 1; }
+
+signoff-wide:
+	@echo "signoff: release 2.0, log in $(BUILD_ROOT)/signoff_wide.log"
+	@$(MAKE) RELEASE=2.0 signoff-level > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
+	  status=$$?; grep -h "^SIGNOFF \|: PASS\|FAIL" $(BUILD_ROOT)/signoff_wide.log; \
+	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_wide.log; exit 1; }
+
+signoff-level: final released-hashes check $(RELEASE_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+else ifeq ($(RELEASE),1.1)
+signoff: signoff-level
+
+signoff-level: final released-hashes $(RELEASE_CHECKS) equivalence-released
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+else
+signoff: signoff-level
+
+signoff-level: final released-hashes check $(WIDE_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 endif
 
 # Lane count of the 32-lane level, in its netlist and in every bench run. The
-# 8-lane release 1.0 netlist and bench logs must fail the same check.
+# 8-lane release 1.0 netlist and bench logs must fail the same check. That
+# 1.0 bench runs in a folder of its own, apart from the 1.0 checks that
+# make signoff runs at the same time.
 .PHONY: lane-count
 
 lane-count: $(SYNTH_DIR)/$(DESIGN_TOP).v bench bench-random-start bench-protocol-bad
 	@netlist=$(BUILD_DIR)/final/$(DESIGN_TOP).v; test -f $$netlist || netlist=$(SYNTH_DIR)/$(DESIGN_TOP).v; \
 	python3 tests/check_lanes.py --lanes 32 --netlist $$netlist \
 	  --logs $(BENCH_DIR)/logs $(BENCH_DIR)/protocol_bad/stray_beat.log
-	@$(MAKE) --no-print-directory RELEASE=1.0 synth bench > $(BUILD_DIR)/lane_count_released.log 2>&1 \
+	@$(MAKE) --no-print-directory RELEASE=1.0 BENCH_DIR=$(BUILD_DIR)/released_bench synth bench \
+	  > $(BUILD_DIR)/lane_count_released.log 2>&1 \
 	  || { echo "lane-count: release 1.0 synthesis or bench failed ($(BUILD_DIR)/lane_count_released.log)"; exit 1; }
 	@if python3 tests/check_lanes.py --lanes 32 --netlist $(RELEASED_DIR)/synth/$(DESIGN_TOP).v \
-	    --logs $(BUILD_ROOT)/bench/logs > $(BUILD_DIR)/lane_count_bad.log; then \
+	    --logs $(BUILD_DIR)/released_bench/logs > $(BUILD_DIR)/lane_count_bad.log; then \
 	  echo "lane-count: the check passed the 8-lane netlist and bench logs of release 1.0"; exit 1; \
 	fi
 	@grep -q "^FAIL  netlist .*: 8 region lanes, expected 32" $(BUILD_DIR)/lane_count_bad.log \
@@ -372,8 +404,9 @@ latency-phases: latency-phases-run
 # checks of every landing
 # The function checks of the three levels run side by side with the flows.
 # The flow of the current product, release 2.0, runs to GDS with its checks,
-# equivalence and early sign-off, and releases 1.0 and 1.1 are then rebuilt
-# to their final layouts and held to the released hashes.
+# equivalence, early sign-off and hand-off views, and releases 1.0 and 1.1
+# are then rebuilt to their final layouts. All three are held to the released
+# hashes.
 CI_OUT := $(BUILD_ROOT)/signoff
 CI_PARTS := ci-function-impu ci-function-impu-eco1 ci-function-impu32 ci-flow
 
@@ -394,7 +427,7 @@ ci-flow:
 	$(MAKE) RELEASE=2.0 check final
 	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start \
 	  bench-protocol-bad secded
-	$(MAKE) RELEASE=2.0 equivalence equivalence-planted
+	$(MAKE) RELEASE=2.0 equivalence equivalence-planted released-hashes handoff
 	$(MAKE) released-hashes
 	$(MAKE) RELEASE=1.1 released-hashes
 
