@@ -341,13 +341,13 @@ signoff:
 signoff-released:
 	@echo "signoff: releases 1.0 and 1.1, log in $(BUILD_ROOT)/signoff_released.log"
 	@{ $(MAKE) signoff-level && $(MAKE) RELEASE=1.1 signoff-level; } > $(BUILD_ROOT)/signoff_released.log 2>&1; \
-	  status=$$?; grep -h "^SIGNOFF \|: PASS\|FAIL" $(BUILD_ROOT)/signoff_released.log; \
+	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_released.log; \
 	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_released.log; exit 1; }
 
 signoff-wide:
 	@echo "signoff: release 2.0, log in $(BUILD_ROOT)/signoff_wide.log"
 	@$(MAKE) RELEASE=2.0 signoff-level > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
-	  status=$$?; grep -h "^SIGNOFF \|: PASS\|FAIL" $(BUILD_ROOT)/signoff_wide.log; \
+	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_wide.log; \
 	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_wide.log; exit 1; }
 
 signoff-level: final released-hashes check $(RELEASE_CHECKS)

@@ -10,7 +10,9 @@ reasons for its layout are in *IMPU specification*.
 The block is signed off: SIGNOFF PASS in the sixth sign-off run (``signoff run signoff/impu.toml -j 4
 --record`` on the layout of commit 9183c6c), with 28 checks passed and no item open. We call it "the
 sixth run" below. The flow's reports, the hand-off views and the pin order that we quote come from
-that same layout, whose final DEF and GDS match the hashes that the run recorded.
+that same layout, whose final DEF and GDS match the hashes that the run recorded. The 32-lane
+block of release 2.0 differs in outline, pin order, power and clock arrival, and `Release 2.0: the
+32-lane block`_ gives those figures.
 
 Placement and pins
 ------------------
@@ -615,6 +617,179 @@ same pins and arcs, and no table value moves by more than 2.2 ps (func and shift
 corner, 1.8 ps at the typical one). At the fast corner one table template has one breakpoint
 fewer. The top should take the 1.1 views in place of the 1.0 ones, and nothing else in these
 notes changes.
+
+Release 2.0: the 32-lane block
+------------------------------
+
+Release 2.0 is the same block with 32 region lanes, level ``impu32`` (*IMPU specification*, Release
+2.0: 32 lanes). It keeps the module name ``impu``, every port, the clocks, modes, port budgets and
+bump grid, so the top instantiates it exactly as it does the 8-lane block. What the top can see of
+the extra lanes is in *IMPU interface*, The 32-lane build. ``make RELEASE=2.0 handoff`` writes its
+views into ``build/impu32/handoff`` under the same file names as 1.0 and reads them back as above.
+The Liberty libraries keep their names (``impu_func_slow`` to ``impu_shift_fast``) and the cell is
+still ``impu``, so a chip takes the views of one release, never both. The figures below come from
+the first whole sign-off run of the 32-lane layout (``signoff run signoff/impu32.toml -j 4
+--record`` on the layout of commit 5740576, final DEF ``d1864d17...``) and from the read-back of its
+views.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 246.24 um wide and 295.38 um tall (72,734 um2, against 239.76 by 287.82 um at 8
+lanes), placed in R0. The region tables start at y = 199.73 um and the fault log at y = 152.40 um,
+and the rx and tx pins stay below them as before. The ``cfg_`` pins have moved from the middle of
+the north edge to the east strip, over the AXI slave and the fault log, clear of the second lane
+channel. Every pin keeps its edge and layer, but 1,516 of the 1,548 signal pins have moved along
+their edge, so the top must take the new ``impu_pins.txt``.
+
+.. list-table:: Pin groups of the 32-lane layout (pin order of 5740576)
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - positions (um)
+   * - ``rx_hdr[127:0]``
+     - west, M4
+     - 2.03 to 197.68
+   * - ``rx_data[511:0]``
+     - west, M4
+     - 41.87 to 178.96
+   * - ``rx_hdr_credit[2:0]``, ``rx_data_credit[2:0]``
+     - west, M4
+     - 9.80 to 58.86
+   * - ``rx_hdr_valid``, ``rx_data_valid``, ``rx_active``
+     - west, M4
+     - 98.32, 112.14, 98.70
+   * - ``tx_data[511:0]``, ``tx_data_ecc[63:0]``
+     - east, M4
+     - 2.03 to 99.95, and 27.47 to 100.43
+   * - ``tx_hdr[127:0]``
+     - east, M4
+     - 2.22 to 150.35
+   * - ``tx_data_valid``, ``tx_data_poison``, ``tx_hdr_abort``, ``tx_hdr_valid``
+     - east, M4
+     - 73.84, 139.31, 112.62, 113.39
+   * - ``tx_hdr_credit[2:0]``, ``tx_data_credit[2:0]``, ``tx_active``
+     - east, M4
+     - 109.84 to 117.80, and 84.20
+   * - every ``cfg_`` pin, ``cfg_irq`` included
+     - north, M3
+     - 213.06 to 243.73
+   * - ``scan_in[31:0]``
+     - south, M3
+     - 2.10 to 4.04, and 243.51 to 243.73 for ``scan_in[9:6]``
+   * - ``scan_out[31:0]``
+     - south, M3
+     - 215.72 to 223.79
+   * - ``cfg_rst_n``, ``cfg_clk``, ``core_rst_n``, ``core_clk``, ``scan_en``
+     - south, M3
+     - 72.37, 213.06, 218.75, 78.99, 213.13
+
+Supply and feed points
+~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 grid is that of 1.0, 81 VDD and 81 VSS wires, laid on the wider outline. The bump grid and
+the alignment it assumes do not change: bumps every 40 um from (20, 20) um in block coordinates,
+six columns by seven rows, VDD at (20, 20) in a checkerboard, and the block's origin 20 um west and
+20 um south of a VDD bump, in R0. The top 35 um of the block lies beyond the last bump row. The
+feed points are the same 105 a rail, 210 in all, at the same places as in 1.0, and they stand in
+``signoff/impu32.toml``, checked against the layout by ``make RELEASE=2.0 bump-sources``. At this
+width the VDD bundle 20 um east of the last column fits inside the die (wires at x = 241.2, 242.0
+and 242.8 um), so the bundle that 1.0 moves inside at x = 234.2 to 235.8 um is not needed.
+
+.. list-table:: Power and static IR drop of the 32-lane block, typical corner, functional mode
+   :header-rows: 1
+
+   * - group
+     - ``impu32``
+     - ``impu`` (sixth run)
+   * - SRAM macros (estimate)
+     - 89.8 mW
+     - 89.7 mW
+   * - sequential cells
+     - 31.0 mW
+     - 30.1 mW
+   * - combinational cells
+     - 15.5 mW
+     - 15.7 mW
+   * - clock tree
+     - 13.5 mW
+     - 12.4 mW
+   * - total, of which leakage
+     - 149.8 mW, 2.9 mW
+     - 147.9 mW, 2.8 mW
+   * - IR drop, VDD (limit 3%)
+     - 2.80% (19.6 mV), ``core_clk`` leaf buffer at (243.1, 7.3) um
+     - 2.34% (16.4 mV)
+   * - IR drop, VSS (limit 3%)
+     - 2.24% (15.6 mV), the fault log SRAM at (237.9, 162.8) um
+     - 2.02% (14.1 mV)
+
+The activity comes from the 32-lane workload run, in which one posted write of one 64-byte beat
+arrives every cycle (4,998.7 ns, 748.8 nJ), so the payload again runs at 512 bits a cycle. The
+block draws about 214 mA a rail at 0.70 V. The VDD drop leaves 0.2 points of the 3%, worst in the
+south-east corner under the egress, so the top should give that corner's bumps their full
+connection.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The trees are deeper than at 8 lanes, because 31,313 registers hang on them against 28,974.
+
+.. list-table:: Mean clock arrival at the registers from the clock pin, and port skew of the
+   32-lane block
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``scan_clk``
+     - port skew, ``core_clk`` (limit 47.6 ps)
+     - port skew, ``cfg_clk`` (limit 95.2 ps)
+   * - SS
+     - 390.1 ps (1.0: 367.5)
+     - 407.1 ps (371.6)
+     - 390.4 ps
+     - 18.3 ps
+     - 5.9 ps
+   * - TT
+     - 287.5 ps (273.4)
+     - 302.1 ps (275.9)
+     - 287.8 ps
+     - 17.1 ps
+     - 6.1 ps
+   * - FF
+     - 230.3 ps (220.8)
+     - 242.3 ps (221.1)
+     - 230.5 ps
+     - 16.2 ps
+     - 6.3 ps
+
+The port registers are 1,409 on ``core_clk`` and 110 on ``cfg_clk``. In shift mode the 1,519 port
+registers lie within 22.6 ps of the ``scan_clk`` mean at SS. Across all registers the run read
+38.2 ps of clock skew and at most 32.0 ps of clock-pin slew at TT. Note that ``cfg_clk`` now arrives
+12 to 17 ps after ``core_clk`` inside the block (4 ps or less at 8 lanes), so the top must
+balance the two pins against the models' insertion arcs again rather than reuse the 8-lane offsets.
+The budgets at the pins are those of 1.0. The read-back of the views gave the worst slack at the
+ports as +51.2 ps setup (SS) and +9.3 ps hold (FF) on the inputs, and +25.0 ps setup and +19.9 ps
+hold on the outputs, in functional mode. Inside, the run read +25.1 ps of setup at SS and +9.4 ps
+of hold at FF.
+
+The six timing models have the pins and arcs of 1.0 (1,548 pins and 3,086 arcs each, setup on 1,540
+and hold on 1,538 data ports), and the read-back of both modes agreed with the layout's timing
+within 0.5 ps at every corner.
+
+What changes for the top against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A larger outline (6.48 um wider and 7.56 um taller), with the same origin and bump alignment.
+* A new pin order: every ``cfg_`` pin over the east strip, and most rx, tx and scan pins moved along
+  their edges.
+* New views in ``build/impu32/handoff`` under the same names, with a longer insertion delay on both
+  clocks and ``cfg_clk`` later than ``core_clk``.
+* 1.9 mW more power, and 0.46 points more VDD drop inside the block, at the same feed points.
+* At the ports, one request a cycle and one region-table access cycle more, as *IMPU interface*
+  states.
 
 What the top must measure
 -------------------------

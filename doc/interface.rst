@@ -558,3 +558,40 @@ response is not given. Traffic, protection and the fault log go on.
 An access to a core register that meets a core reset answers SLVERR. It is refused if ``rx_active``
 is 0 when it reaches the core domain, and answered SLVERR if the core reset starts before it
 completes. A write so answered may or may not have taken effect.
+
+The 32-lane build
+-----------------
+
+Release 2.0 (level ``impu32``) is the same block with ``LANES`` at 32. Its pins, registers, codes,
+fault records and ordering rules are those above, and software written for the 8-lane block runs on
+it unchanged. The differences that software or the neighbours can see are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - what
+     - 8 lanes (releases 1.0 and 1.1)
+     - 32 lanes (release 2.0)
+   * - ``BUILD`` bits 5:0
+     - 8
+     - 32
+   * - lookups
+     - one every 4 cycles
+     - one every cycle, so back-to-back 64-byte writes pass at the full rate
+   * - latency, header to first beat
+     - 13 cycles
+     - 10 cycles, whatever the slot phase of the header
+   * - ``REGION`` read, or ``COMMIT`` with a mask other than ``4'hF`` and 0
+     - the region tables are held for the drain and then 2 cycles (read) or 3 (commit)
+     - one cycle more, 3 or 4, so the response also leaves one ``core_clk`` cycle later
+
+Nothing else changes at the pins. The ordering of a table change with the requests around it still
+follows `Protection check`_: a change answered by its B response applies to every request that
+reaches the pins at least 4 cycles after that response. The longer access costs the master one core
+cycle for each such access, which it sees only as a later ``cfg_bvalid`` or ``cfg_rvalid``, and
+requests that arrive while such an access holds the tables wait one cycle more. A full-mask
+``COMMIT``, which writes without reading, takes as long as before. With a table change every few
+hundred cycles that is well under 1% of the lookup rate, and the workload run at 32 lanes, which
+changes no table, takes one request a cycle (``FIGURE request_rate_pct`` 100). All twelve bench
+runs of the 32-lane build, which test these rules, pass in its sign-off runs.
