@@ -623,6 +623,10 @@ Sources
        more
    * - ``03_access_select``
      - configuration accesses to the region tables take one more cycle (below)
+   * - ``04_every_bit_position``
+     - the ecc and faultlog runs inject a single error at every data and check bit position of the
+       stream word, a log record and the region word of each group, and check each correction
+       (Verification)
 
 The layout scripts are copied likewise, with the patch of ``flow/impu32`` that moves the ``cfg_``
 pins over the east strip. No script or setting of release 1.0 is edited, so every input of a 1.0
@@ -826,12 +830,26 @@ the mutant, about 1% of the payload rate, but this specification sets no rate fo
 At 32 lanes the mutant check draws from eight region decoders, and in the first whole run of
 ``impu32`` one more mutant survived: bit 0 of one data bit's syndrome constant inverted in the
 decoder of group 7. A single-bit error in that data bit, or in the next one, is then corrected
-wrongly. The testbench injects errors into few bit positions of each table, and it is locked for
-release 2.0, so it does not reach this one. ``make secded`` covers it outside the testbench: a unit
-bench of the encoder and decoder at every code size of the RTL (232/9, 64/8, 57/7 and 26/6) flips
-every single bit of 34 words a size and samples 64 double errors a word, and it must fail on a
-decoder copy with this kind of fault. The sign-off's mutant figure still counts the mutant as a
-survivor, because it runs the testbench alone.
+wrongly. The 1.0 testbench injects errors into few bit positions of each table, so it did not reach
+this one. The 32-lane testbench therefore has a patch of its own, which leaves the 1.0 and 1.1
+testbenches as released. At the end of the ecc run it flips every one of the 32 positions of the
+stream word and the 241 positions of the region words of groups 0 to 3, and at the end of the
+faultlog run every one of the 64 positions of a log record and the region words of groups 4 to 7.
+For a region group, each position costs one ``ERR_INJECT`` write and one partial ``COMMIT``, which
+reads the word, corrects the error that the commit before it injected, and writes the word back
+with the next error, so that a wrong correction stays in the word. The register read-back of every
+entry at the end, through the same decoder, must then give the model's entries, and
+``ECC_CORRECTED`` must count exactly the predicted corrections. A wrong correction of one bit
+follows an error in that bit or in the bit whose code position differs from its own in one place.
+These two positions differ in parity, so odd and even positions are swept in different words, where
+two wrong corrections cannot cancel. The buffer words are not swept, because the egress sends beats
+uncorrected and no output shows a correction. The sweep adds about 92 us of simulated time, and
+the twelve runs take about 55 s in the simulator at RTL instead of 37 s. On the mutant above the
+faultlog run fails (``REGION 60.29 reads 70007100 4100717f``, data bit 110 left wrong), and eight
+mutants that the runs caught before, tried one by one, are still caught. ``make secded`` stays as well: a unit bench
+of the encoder and decoder at every code size of the RTL (232/9, 64/8, 57/7 and 26/6) that flips
+every single bit of 34 words a size, samples 64 double errors a word, and must fail on a decoder
+copy with this kind of fault.
 
 Results
 -------
