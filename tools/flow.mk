@@ -189,6 +189,16 @@ COMPARE_POINTS = import json, sys; \
   sys.exit("differences truncated") if comparison["differences_truncated"] else None; \
   print("\n".join(sorted(d["golden"].rsplit(":", 1)[0] for d in comparison["differences"])))
 
+# eqcheck's diagnosis of the points that it does not report as different
+# varies from run to run. With the same inputs and 8 threads, 3 of 10 runs
+# decided every point and the others left 565 to 11,625 undecided, and such a
+# report marks its differences as truncated. The job is repeated until one run
+# decides every point. If none of COMPARE_ATTEMPTS does, the list stays
+# truncated and the target fails.
+COMPARE_ATTEMPTS := 20
+COMPARE_COMPLETE = import json, sys; \
+  sys.exit(1 if json.load(open(sys.argv[1]))["comparison"]["differences_truncated"] else 0)
+
 $(BUILD_DIR)/compare/registers.txt: $(HASH_DIR)/compare
 	rm -rf $(COMPARE_DIR)
 	mkdir -p $(COMPARE_DIR)/inputs
@@ -218,9 +228,14 @@ $(BUILD_DIR)/compare/registers.txt: $(HASH_DIR)/compare
 	  echo "threads: $(NUM_THREADS)"; \
 	  echo "report_json: report.json"; \
 	} > $(COMPARE_DIR)/job.yaml
-	@cd $(COMPARE_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
-	status=$$?; \
+	@cd $(COMPARE_DIR) && for attempt in $$(seq $(COMPARE_ATTEMPTS)); do \
+	  $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; \
+	  cp eqcheck.log eqcheck_$$attempt.log; \
+	  if [ $$status -ne 1 ] || python3 -c '$(COMPARE_COMPLETE)' report.json; then break; fi; \
+	done; \
 	tail -2 $(COMPARE_DIR)/eqcheck.log; \
+	echo "compare: attempt $$attempt of at most $(COMPARE_ATTEMPTS), exit $$status"; \
 	if [ $$status -ne 1 ]; then echo "compare: exit $$status, expected 1 with the changed registers listed"; exit 1; fi
 	python3 -c '$(COMPARE_POINTS)' $(COMPARE_DIR)/report.json > $@.new
 	@test -s $@.new || { echo "compare: no changed register listed"; exit 1; }
