@@ -418,8 +418,10 @@ ci-function-impu:
 ci-function-impu-eco1:
 	signoff run signoff/impu_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_eco1_function
 
+# The 32-lane function checks are the longest part, and the other parts end
+# within about 15 minutes, so this one gets eight jobs.
 ci-function-impu32:
-	signoff run signoff/impu32.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci_impu32_function
+	signoff run signoff/impu32.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_impu32_function
 
 ci-flow:
 	$(MAKE) RELEASE=2.0 place
