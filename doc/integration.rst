@@ -630,7 +630,7 @@ The Liberty libraries keep their names (``impu_func_slow`` to ``impu_shift_fast`
 still ``impu``, so a chip takes the views of one release, never both. The figures below come from
 the first whole sign-off run of the 32-lane layout (``signoff run signoff/impu32.toml -j 4
 --record`` on the layout of commit 5740576, final DEF ``d1864d17...``) and from the read-back of its
-views.
+views. The release run of 2.0 (commit 0426e40) rebuilt the same layout and gave the same figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

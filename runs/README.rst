@@ -289,6 +289,16 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 21,359
      - `Release 2.0: first whole sign-off run <14_impu32_first_signoff.rst>`_
+   * - release run of 2.0, SIGNOFF PASS at ``impu``, ``impu-eco1`` and ``impu32``
+     - 0426e40
+     - sign-off, release bars
+     - +25.1
+     - 0
+     - +9.4
+     - 3,990
+     - 0
+     - 21,359
+     - `Release 2.0: release run <15_release_2_0.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 those of the ECO of release 1.1 under the name ``impu-eco1``, and those of the first whole run of
@@ -311,12 +321,19 @@ and mutants ended at 1,955 s. The flow part, 1.0 and 1.1 included, ended about 1
 the start. The
 fresh build gave the same ``impu32`` final DEF as the whole sign-off run's layout (``d1864d17...``),
 and 1.0 and 1.1 matched their released hashes. The 1.0 and 1.1 project checks beyond the hashes,
-the hand-off views and every whole sign-off run are left to ``make signoff``.
+the hand-off views and every whole sign-off run are left to ``make signoff``. With the 32-lane
+testbench patch, the 32-lane hand-off views, the 2.0 released hashes and eight jobs for the 32-lane
+function part, CI passed in 1,197 s (19 min 57 s) on commit 37cfa6a from a fresh clone with an
+empty home folder, beside the last half hour of the release run of 2.0. The flow part ended after
+16 minutes and the 32-lane coverage check last. The rehearsal of commit ffed90f before it failed at
+the 1.1 register compare (*Release 2.0: release run*, Not run).
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
-9183c6c). ``impu_units.png``, the README's picture, shows the same layout with each cell shaded by its
-unit (``make picture``, ``scripts/picture_units.py``). Only registers and SRAMs keep their unit in
+9183c6c). ``impu_units.png``, the picture of the README's Release 1.0 section, shows the same layout
+with each cell shaded by its unit (``make picture``, ``scripts/picture_units.py``), and
+``impu32_units.png``, the README's first picture, shows the 32-lane layout of commit 5740576 in the
+same way (``make RELEASE=2.0 picture``). Only registers and SRAMs keep their unit in
 their names, so the script gives every other cell the unit of the registers that it connects to,
 nearest first. That assigned 106,229 of the 109,515 cells, and the rest are clock tree buffers and a
 few repair buffers on nets with many loads. The picture shows that the placer filled most of the
