@@ -206,9 +206,9 @@ finding names the bench run, model or flow run that covers it.
      - high
      - The released final DEF and netlist hashes of 1.0 and 1.1 are committed, and ``make signoff``
        fails on a mismatch. The 32-lane settings are patches on a copy of the scripts, so no 1.0
-       stage input changes.
-     - ``make released-hashes`` and ``make RELEASE=1.1 released-hashes`` (in CI and ``make
-       signoff``, each also failing a drifted copy), and the README's list of the flows that CI runs
+       stage input changes. Since release 2.0 its hashes are committed as well.
+     - ``make released-hashes`` with ``RELEASE`` at 1.0, 1.1 and 2.0 (in CI and ``make signoff``,
+       each also failing a drifted copy), and the README's list of the flows that CI runs
    * - G3
      - The outline is locked after the first synthesis, and a pipeline patch then redraws the
        netlist. The die sized from the netlist then exceeds a locked goal that cannot be relaxed.
