@@ -9,6 +9,9 @@ NUM_THREADS ?= 8
 # is the 32-lane derivative (level impu32), laid out afresh with RELEASE=2.0
 # from a copy of the release 1.1 sources with the patches of eco/impu32, and
 # from a copy of the layout scripts with the patches of flow/impu32.
+# Release 2.1 (level impu32-spare) is the 32-lane tape-out base: the 2.0
+# sources laid out again with spare cell groups, built with RELEASE=2.1 from
+# a copy of the 2.0 layout scripts with the patches of flow/impu32_spare.
 RELEASE ?= 1.0
 BUILD_ROOT := $(CURDIR)/build
 RELEASED_DIR := $(BUILD_ROOT)/$(DESIGN_TOP)
@@ -17,6 +20,8 @@ ECO_SRC := $(ECO_DIR)/src
 WIDE_DIR := $(BUILD_ROOT)/impu32
 WIDE_SRC := $(WIDE_DIR)/src
 WIDE_FLOW := build/impu32/flow
+SPARE_DIR := $(BUILD_ROOT)/impu32_spare
+SPARE_FLOW := build/impu32_spare/flow
 FLOW_SCRIPTS := flow
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := $(RELEASED_DIR)
@@ -31,8 +36,13 @@ BUILD_DIR := $(WIDE_DIR)
 DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(WIDE_SRC))/design.json
 SIGNOFF_CONFIG := signoff/impu32.toml
 FLOW_SCRIPTS := $(WIDE_FLOW)
+else ifeq ($(RELEASE),2.1)
+BUILD_DIR := $(SPARE_DIR)
+DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(WIDE_SRC))/design.json
+SIGNOFF_CONFIG := signoff/impu32_spare.toml
+FLOW_SCRIPTS := $(SPARE_FLOW)
 else
-$(error RELEASE is 1.0, 1.1 or 2.0)
+$(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
 endif
 PLATFORM_DIR := $(BUILD_ROOT)/platform
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -125,7 +135,11 @@ $(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_SCRIPTS)/floorplan.tc
 $(HASH_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/place: $(BUILD_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(STAGE_COMMON) FORCE
+ifeq ($(RELEASE),2.1)
+PLACE_SCRIPTS := $(FLOW_SCRIPTS)/spares.tcl
+endif
+
+$(HASH_DIR)/place: $(BUILD_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(PLACE_SCRIPTS) $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
 $(HASH_DIR)/cts: $(BUILD_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(STAGE_COMMON) FORCE
@@ -209,6 +223,24 @@ $(WIDE_FLOW)/settings.tcl: $(wildcard flow/*.tcl) $(WIDE_FLOW_PATCHES)
 
 $(filter-out $(WIDE_FLOW)/settings.tcl,$(WIDE_FLOW_FILES)): $(WIDE_FLOW)/settings.tcl ;
 
+# The 2.1 copy of the layout scripts is the 2.0 copy with the patches of
+# flow/impu32_spare, which run flow/spares.tcl in the placement stage. Its
+# sources are the 2.0 copy's, so it has no source target of its own.
+SPARE_FLOW_PATCHES := $(sort $(wildcard flow/impu32_spare/*.patch))
+SPARE_FLOW_FILES := $(addprefix $(SPARE_FLOW)/,$(notdir $(wildcard flow/*.tcl)))
+
+.PHONY: spare-source
+
+spare-source: $(WIDE_SRC)/design.json $(SPARE_FLOW)/settings.tcl
+
+$(SPARE_FLOW)/settings.tcl: $(wildcard flow/*.tcl) $(WIDE_FLOW_PATCHES) $(SPARE_FLOW_PATCHES)
+	rm -rf $(SPARE_FLOW)
+	mkdir -p $(SPARE_FLOW)
+	cp flow/*.tcl $(SPARE_FLOW)/
+	for patch in $(WIDE_FLOW_PATCHES) $(SPARE_FLOW_PATCHES); do patch -p1 -s -d $(SPARE_FLOW) < $$patch || exit 1; done
+
+$(filter-out $(SPARE_FLOW)/settings.tcl,$(SPARE_FLOW_FILES)): $(SPARE_FLOW)/settings.tcl ;
+
 # tool commands and rules
 include tools/flow.mk
 
@@ -237,6 +269,72 @@ check: $(BUILD_DIR)/4_place.def
 	fi
 	@grep "^FAIL  pins on their planned edges" $(BUILD_DIR)/misplaced_pin/check.log \
 	  || { echo "check: the floorplan check failed the moved pin for another reason"; tail -5 $(BUILD_DIR)/misplaced_pin/check.log; exit 1; }
+ifeq ($(RELEASE),2.1)
+	@echo "check: spare groups of the placement"
+	@DEF=$(BUILD_DIR)/4_place.def FLOORPLAN_DEF=$(BUILD_DIR)/2_floorplan.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -python -exit tests/check_spares.py > $(BUILD_DIR)/spares_placed.log 2>&1; \
+	status=$$?; grep "^pass \|^FAIL \|^note \|^check_spares" $(BUILD_DIR)/spares_placed.log; \
+	grep -q "^check_spares: 0 failed" $(BUILD_DIR)/spares_placed.log && test $$status -eq 0 \
+	  || { echo "check: spare groups FAIL ($(BUILD_DIR)/spares_placed.log)"; exit 1; }
+endif
+
+# Spare report of the routed tape-out base: groups, cells, area, reach, and
+# that every spare cell kept its master, place and ties since placement and
+# that no spare flop is on a chain. A copy of the final DEF with one spare
+# flop moved a site and one spare gate input on a logic net must fail both.
+SPARES_DIR = $(CHECK_DIR)/spares
+SPARES_CHECK = FLOORPLAN_DEF=$(BUILD_DIR)/2_floorplan.def PLACE_DEF=$(BUILD_DIR)/4_place.def \
+  SCAN_CHAINS=$(SPARES_DIR)/chain_flops.txt PLATFORM_DIR=$(PLATFORM_DIR) openroad -python -exit tests/check_spares.py
+
+.PHONY: spares frame
+
+spares: $(BUILD_DIR)/final/$(DESIGN_TOP).def tests/check_spares.py tests/cases/disturbed_spares.py
+	@rm -rf $(SPARES_DIR)
+	@mkdir -p $(SPARES_DIR)
+	python3 tests/scan_chains.py $(BUILD_DIR)/final/$(DESIGN_TOP).v $(SPARES_DIR)/chains.txt $(SPARES_DIR)/chain_flops.txt
+	@DEF=$(BUILD_DIR)/final/$(DESIGN_TOP).def $(SPARES_CHECK) > $(SPARES_DIR)/final.log 2>&1; \
+	status=$$?; grep "^pass \|^FAIL \|^note \|^check_spares" $(SPARES_DIR)/final.log; \
+	grep -q "^check_spares: 0 failed" $(SPARES_DIR)/final.log && test $$status -eq 0 \
+	  || { echo "spares: FAIL ($(SPARES_DIR)/final.log)"; exit 1; }
+	python3 tests/cases/disturbed_spares.py $(BUILD_DIR)/final/$(DESIGN_TOP).def $(SPARES_DIR)/disturbed.def
+	@DEF=$(SPARES_DIR)/disturbed.def $(SPARES_CHECK) > $(SPARES_DIR)/disturbed.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || [ $$(grep -c "^FAIL " $(SPARES_DIR)/disturbed.log) -ne 2 ] \
+	    || ! grep -q "^FAIL  spare cells keep master and place.*changed: spare_" $(SPARES_DIR)/disturbed.log \
+	    || ! grep -q "^FAIL  every spare input on its group's tie cell.* not: spare_" $(SPARES_DIR)/disturbed.log; then \
+	  echo "spares: the check passed a disturbed layout, or failed it for another reason ($(SPARES_DIR)/disturbed.log)"; exit 1; \
+	fi; \
+	grep -h "^FAIL " $(SPARES_DIR)/disturbed.log | sed 's/^/disturbed copy: /'; echo "disturbed copy: exit $$status, as expected"
+	@rm -f $(SPARES_DIR)/disturbed.def
+	@echo "spares: PASS"
+
+# The frame of the tape-out base against release 2.0: die, core rows, pins,
+# SRAM places, power grid, the abstracts' size and pins, and the feed points
+# of the two configurations. A copy with one pin and one feed point moved
+# must fail exactly those two.
+FRAME_DIR = $(CHECK_DIR)/frame
+FRAME_REFERENCE := $(WIDE_DIR)/final/$(DESIGN_TOP).def
+
+frame: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(HANDOFF_DIR)/$(DESIGN_TOP).lef tests/check_frame.py tests/cases/shifted_frame.py
+	$(MAKE) RELEASE=2.0 $(WIDE_DIR)/final/$(DESIGN_TOP).def $(WIDE_DIR)/handoff/$(DESIGN_TOP).lef
+	@rm -rf $(FRAME_DIR)
+	@mkdir -p $(FRAME_DIR)
+	python3 tests/check_frame.py $(FRAME_REFERENCE) $(BUILD_DIR)/final/$(DESIGN_TOP).def \
+	  --lef $(WIDE_DIR)/handoff/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	  --config signoff/impu32.toml $(SIGNOFF_CONFIG)
+	python3 tests/cases/shifted_frame.py $(BUILD_DIR)/final/$(DESIGN_TOP).def $(SIGNOFF_CONFIG) \
+	  $(FRAME_DIR)/shifted.def $(FRAME_DIR)/shifted.toml
+	@if python3 tests/check_frame.py $(FRAME_REFERENCE) $(FRAME_DIR)/shifted.def \
+	    --config signoff/impu32.toml $(FRAME_DIR)/shifted.toml > $(FRAME_DIR)/shifted.log; then \
+	  echo "frame: the check passed a layout with a moved pin and feed point"; exit 1; \
+	fi
+	@test $$(grep -c "^FAIL " $(FRAME_DIR)/shifted.log) -eq 2 \
+	  && grep -q "^FAIL  pins, shapes and order: .*differ: rx_" $(FRAME_DIR)/shifted.log \
+	  && grep -q "^FAIL  supply sources: .*differ: sources.VDD point 0" $(FRAME_DIR)/shifted.log \
+	  || { echo "frame: the shifted copy failed for other reasons"; cat $(FRAME_DIR)/shifted.log; exit 1; }
+	@grep -h "^FAIL " $(FRAME_DIR)/shifted.log | sed 's/^/shifted copy: /'
+	@rm -f $(FRAME_DIR)/shifted.def
+	@echo "frame: PASS"
 
 # hand-off to the top level, with the read-back check of every view
 handoff: $(HANDOFF_VIEWS) handoff-check
@@ -249,6 +347,8 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
 # README picture of the final layout, cells shaded by unit
 ifeq ($(RELEASE),2.0)
 PICTURE := runs/impu32_units.png
+else ifeq ($(RELEASE),2.1)
+PICTURE := runs/impu32_spare_units.png
 else
 PICTURE := runs/impu_units.png
 endif
@@ -299,7 +399,9 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 # signoff/released.sha256 holds the synthesized, final and sign-off netlists
 # and the final DEF of each level: those of 1.0 and 1.1 from the release 1.1
 # run (tag v1.1), and those of 2.0 from the layout of the 32-lane RTL freeze,
-# which a fresh clone rebuilt with the same hashes.
+# which a fresh clone rebuilt with the same hashes. Release 2.1 synthesizes
+# the 2.0 sources, so its synthesis must have 2.0's hash; its final netlist
+# and DEF join the list once its release run has made them.
 .PHONY: released-hashes
 
 released-hashes: final
@@ -316,11 +418,12 @@ released-hashes: final
 	@rm -rf $(BUILD_DIR)/drifted
 	@echo "released-hashes: release $(RELEASE) rebuilds as released, and a drifted copy fails"
 
-# Sign-off rebuilds the three levels and runs every check on each. The
+# Sign-off rebuilds the four levels and runs every check on each. The
 # layouts are built one after another at NUM_THREADS, because a layout repeats
 # exactly only at a fixed thread count. Then the checks and whole sign-off run
-# of 1.0 followed by those of 1.1 go side by side with those of 2.0, each
-# level in its own build and sign-off folders.
+# of 1.0 followed by those of 1.1 go side by side with those of 2.0 followed
+# by those of 2.1, each level in its own build and sign-off folders. The two
+# 32-lane sign-offs never run at once, since each takes most of the memory.
 # The two chains log to build/signoff_released.log and build/signoff_wide.log.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
@@ -328,14 +431,16 @@ RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-ran
   bench-protocol-bad equivalence equivalence-planted handoff secded
 WIDE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-protocol-bad \
   equivalence equivalence-planted lane-count latency-phases secded handoff
+SPARE_CHECKS := $(WIDE_CHECKS) spares frame
 ifeq ($(RELEASE),1.0)
 .PHONY: signoff-level signoff-released signoff-wide
 
 signoff:
-	$(MAKE) eco-source wide-source
+	$(MAKE) eco-source wide-source spare-source
 	$(MAKE) final
 	$(MAKE) RELEASE=1.1 final
 	$(MAKE) RELEASE=2.0 final
+	$(MAKE) RELEASE=2.1 final
 	$(MAKE) -j 2 signoff-released signoff-wide
 
 signoff-released:
@@ -345,8 +450,8 @@ signoff-released:
 	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_released.log; exit 1; }
 
 signoff-wide:
-	@echo "signoff: release 2.0, log in $(BUILD_ROOT)/signoff_wide.log"
-	@$(MAKE) RELEASE=2.0 signoff-level > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
+	@echo "signoff: releases 2.0 and 2.1, log in $(BUILD_ROOT)/signoff_wide.log"
+	@{ $(MAKE) RELEASE=2.0 signoff-level && $(MAKE) RELEASE=2.1 signoff-level; } > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
 	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_wide.log; \
 	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_wide.log; exit 1; }
 
@@ -357,10 +462,15 @@ signoff: signoff-level
 
 signoff-level: final released-hashes $(RELEASE_CHECKS) equivalence-released
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-else
+else ifeq ($(RELEASE),2.0)
 signoff: signoff-level
 
 signoff-level: final released-hashes check $(WIDE_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+else
+signoff: signoff-level
+
+signoff-level: final released-hashes check $(SPARE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 endif
 
@@ -402,11 +512,14 @@ latency-phases: latency-phases-run
 	@echo "latency-phases: PASS"
 
 # checks of every landing
-# The function checks of the three levels run side by side with the flows.
-# The flow of the current product, release 2.0, runs to GDS with its checks,
-# equivalence, early sign-off and hand-off views, and releases 1.0 and 1.1
-# are then rebuilt to their final layouts. All three are held to the released
-# hashes.
+# The function checks of the three 1.0, 1.1 and 2.0 levels run side by side
+# with the flows; release 2.1 has the 2.0 sources, so their function checks
+# serve it too. The 32-lane flow of release 2.0 runs to GDS with its checks,
+# equivalence, early sign-off and hand-off views. The flow of the tape-out
+# base, release 2.1, then runs to GDS with its floorplan and spare checks,
+# its frame against 2.0, scan shift, equivalence and hand-off views, and
+# releases 1.0 and 1.1 are rebuilt to their final layouts. All are held to
+# the released hashes.
 CI_OUT := $(BUILD_ROOT)/signoff
 CI_PARTS := ci-function-impu ci-function-impu-eco1 ci-function-impu32 ci-flow
 
@@ -430,14 +543,16 @@ ci-flow:
 	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start \
 	  bench-protocol-bad secded
 	$(MAKE) RELEASE=2.0 equivalence equivalence-planted released-hashes handoff
+	$(MAKE) RELEASE=2.1 check final
+	$(MAKE) RELEASE=2.1 spares handoff frame targets landing bump-sources scan-shift equivalence released-hashes
 	$(MAKE) released-hashes
 	$(MAKE) RELEASE=1.1 released-hashes
 
 ci:
-	$(MAKE) eco-source wide-source
+	$(MAKE) eco-source wide-source spare-source
 	$(MAKE) -j 4 --output-sync=target $(CI_PARTS)
 
 clean:
-	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(WIDE_DIR) $(PLATFORM_DIR)
+	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(WIDE_DIR) $(SPARE_DIR) $(PLATFORM_DIR)
 
 FORCE:

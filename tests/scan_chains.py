@@ -11,6 +11,10 @@ OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN"}
 BUFFERS = ("BUF", "HB", "CKBUF")
 INVERTERS = ("INV", "CKINV")
 SCAN_FLOPS = ("SDFH",)
+PLAIN_FLOPS = ("DFF",)
+# Spare flops of the tape-out base (release 2.1) are plain flops by design,
+# placed after the chains were stitched and kept off them.
+SPARE_PREFIX = "spare_"
 
 
 def read_instances(path):
@@ -80,8 +84,8 @@ def trace(instances, chain_count=32):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: scan_chains.py NETLIST CHAINS.txt")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: scan_chains.py NETLIST CHAINS.txt [FLOPS.txt]")
     instances = read_instances(sys.argv[1])
     chains = trace(instances)
 
@@ -90,13 +94,23 @@ def main():
         for index, chain in enumerate(chains):
             handle.write(f"{index} {chain['length']} {chain['inversions'] % 2} {chain['source']}\n")
 
+    # with a third path, the flops of each chain, one line a flop
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "w") as handle:
+            for index, chain in enumerate(chains):
+                for flop in chain["flops"]:
+                    handle.write(f"{index} {flop}\n")
     flop_count = sum(1 for cell, _ in instances.values() if cell.startswith(SCAN_FLOPS))
+    plain = sorted(name for name, (cell, _) in instances.items() if cell.startswith(PLAIN_FLOPS))
+    spare = [name for name in plain if name.startswith(SPARE_PREFIX)]
     stitched = sum(chain["length"] for chain in chains)
     lengths = [chain["length"] for chain in chains]
     sources = [chain["source"] for chain in chains if chain["source"] >= 0]
     crossed = sum(1 for index, chain in enumerate(chains) if chain["source"] not in (index, -1))
     print(f"chains {len(chains)}, scan flops {flop_count}, on chains {stitched}, "
           f"length {min(lengths)} to {max(lengths)}, scan_in paired with another index {crossed}")
+    print(f"flops without scan {len(plain)}: spare flops {len(spare)}, which stay off the chains by design, "
+          f"others {len(plain) - len(spare)}")
 
     # structure that no shift can show
     problems = []
@@ -107,6 +121,9 @@ def main():
         problems.append("a scan_in feeds more than one chain")
     if stitched != flop_count:
         problems.append(f"{flop_count - stitched} scan flops are on no chain")
+    if len(plain) != len(spare):
+        others = [name for name in plain if not name.startswith(SPARE_PREFIX)]
+        problems.append(f"{len(others)} flops without scan that are no spares, such as {others[0]}")
     for problem in problems:
         print("FAIL  " + problem)
     sys.exit(1 if problems else 0)
