@@ -21,6 +21,10 @@ OTHER_COLOUR = 0xB0B0B0
 SRAM_FRAME = 0x202020
 PIN_COLOUR = 0x404040
 STRAP_COLOUR = 0xD4D4D4
+SPARE_COLOUR = 0xE8001C
+# Spare cell groups (release 2.1) are drawn as a square of this size around
+# their cells, because a group is only a few microns wide.
+SPARE_MARK_UM = 5.0
 TEXT_COLOUR = 0x202020
 
 # nets with more loads than this (resets, scan enable, clock gate enables)
@@ -96,11 +100,19 @@ def box(inst_box):
     return kdb.Box(inst_box.xMin(), inst_box.yMin(), inst_box.xMax(), inst_box.yMax())
 
 
+spare_groups = collections.defaultdict(list)
 for inst in instances:
     if inst.getMaster().isBlock():
         top.shapes(layer("sram_" + (unit_of(inst.getName()) or "other"))).insert(box(inst.getBBox()))
+    elif inst.getName().startswith("spare_"):
+        spare_groups[inst.getName().rsplit("_", 1)[0]].append(inst.getBBox())
     else:
         top.shapes(layer(unit.get(inst.getName(), "other"))).insert(box(inst.getBBox()))
+mark = int(SPARE_MARK_UM * dbu / 2)
+for boxes in spare_groups.values():
+    x = (min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) // 2
+    y = (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) // 2
+    top.shapes(layer("spare")).insert(kdb.Box(x - mark, y - mark, x + mark, y + mark))
 
 for net in block.getNets():
     if net.getSigType() not in ("POWER", "GROUND"):
@@ -173,6 +185,8 @@ entries += [
     ("strap", "M7 supply straps", kdb.DBox(0, 2.5, swatch, 3.5)),
     ("pin", "pins", kdb.DBox(0, 2.7, PIN_LENGTH, 3.3)),
 ]
+if spare_groups:
+    entries.append(("spare", "spare cell groups", kdb.DBox(0.5, 0.5, swatch - 0.5, swatch - 0.5)))
 for index, (name, label, sample) in enumerate(entries):
     y = height - 8 - index * 10
     top.shapes(layer(name)).insert(sample.moved(legend_x, y))
@@ -203,7 +217,8 @@ styles.append(("strap", STRAP_COLOUR, STRAP_COLOUR, 0))
 styles.append(("other", OTHER_COLOUR, OTHER_COLOUR, 0))
 for name, _, colour in UNITS:
     styles.append((name, colour, colour, 0))
-styles += [("pin", PIN_COLOUR, PIN_COLOUR, 0), ("text", TEXT_COLOUR, TEXT_COLOUR, 0)]
+styles += [("spare", SPARE_COLOUR, 0x000000, 0), ("pin", PIN_COLOUR, PIN_COLOUR, 0),
+           ("text", TEXT_COLOUR, TEXT_COLOUR, 0)]
 for name, fill, frame, pattern in styles:
     if name not in layers:
         continue
@@ -213,10 +228,11 @@ for name, fill, frame, pattern in styles:
     node.fill_color = fill
     node.frame_color = frame
     node.dither_pattern = pattern
-    node.width = 1 if name.startswith("sram") or name == "die" else 0
+    node.width = 1 if name.startswith("sram") or name in ("die", "spare") else 0
     view.insert_layer(view.end_layers(), node)
 
 frame = top.dbbox().enlarged(4, 4)
 view.save_image_with_options(os.environ["IMAGE"], int(frame.width() * PIXELS_PER_UM), int(frame.height() * PIXELS_PER_UM),
                              0, 1, 0, frame, False)
-print(f"picture_units: {len(unit)} of {len(instances)} cells by unit, {os.environ['IMAGE']}")
+print(f"picture_units: {len(unit)} of {len(instances)} cells by unit, {len(spare_groups)} spare groups marked, "
+      f"{os.environ['IMAGE']}")
