@@ -101,7 +101,7 @@ close $channel
 
 # landing figures
 # One line per figure for the landing check, which fails on any that is
-# not zero (or, for slack, negative) unless signoff/pending lists it.
+# not zero (or, for slack, negative) unless tb/pending lists it.
 set drc_channel [open $drc_report r]
 set router_violations [regexp -all -line {^violation type:} [read $drc_channel]]
 close $drc_channel
