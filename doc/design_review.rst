@@ -7,8 +7,10 @@ R1 to R15 were fixed in the plan. Findings S1 to S5 are behaviours that the fixe
 undefined, and they are settled by the rules in *IMPU specification*, Decisions. Findings E1 to
 E3 come from the same review of release 1.1, the address type check made as an ECO on the 1.0
 layout (*IMPU specification*, Release 1.1: address type). Findings G1 to G5 come from the review
-of release 2.0, the 32-lane level ``impu32`` (*IMPU specification*, Release 2.0: 32 lanes). Every
-finding names the bench run, model or flow run that covers it.
+of release 2.0, the 32-lane level ``impu32`` (*IMPU specification*, Release 2.0: 32 lanes). The
+review of release 2.1, the tape-out base ``impu32-spare`` with spare cells (*IMPU specification*,
+Release 2.1: spare cells), numbers its findings S1 to S5 again; they have a table of their own at
+the end. Every finding names the bench run, model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +238,70 @@ finding names the bench run, model or flow run that covers it.
        ``cfg_`` pins moved over the east strip by the 32-lane floorplan patch.
      - the floorplan check of ``impu32`` (25.7 um gap, pins on their edges), and the lane-channel
        density and congestion of the first 32-lane placement in the runs folder
+
+Release 2.1: spare cells
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Every spare cell, the two flops of each group included, is kept from buffering and sizing
+       with dont_touch. A dont_touch flop stops the clock tree builder even with its clock pin tied,
+       so every build of ``impu32-spare`` stops at the clock tree.
+     - high
+     - dont_touch on the spare gates and tie cells only (1,174 cells). The 146 spare flops are held
+       by their placement status alone.
+     - the clock tree stage of every ``impu32-spare`` build, which runs with the spare flops in
+       place; ``make RELEASE=2.1 spares`` on the final DEF: every spare cell, the 146 flops among
+       them, keeps its master and place since placement, is held in place, and has every input on
+       its group's tie cell; a copy with one flop moved a site and one input on another net fails
+   * - S2
+     - Groups created after global placement but before the scan swap and stitch are taken by the
+       swap, which finds flops by master, and stitched. A stitched spare flop has its clock on a tie
+       cell, so no chain shifts past it.
+     - high
+     - The spare stage runs in the placement stage after the chains are stitched, so the chains
+       hold exactly the 31,313 flops of release 2.0.
+     - the floorplan check of ``impu32-spare`` (32 chains, 31,313 of 31,313 scan flops on chains),
+       the chain trace of the final netlist (146 flops without scan, all of them spare flops), the
+       scan shift run (32 chains, 31,313 flops) and the spare report (no spare flop on a chain,
+       none with scan pins)
+   * - S3
+     - An even 24 um grid with the points over macros, halos and keep-outs dropped leaves lane
+       channels and the 14 um row channels without a column for most grid offsets, so cells at
+       their sides are about 27 um from a group.
+     - medium
+     - Groups placed by region: a column down each row channel, two columns 10 um in from the
+       sides of each lane channel, an even grid in the open strips, 73 groups in the 151 um2 that
+       the outline rule leaves.
+     - the spare report's farthest-cell figure, held by the floorplan check and the spare report
+       to at most 21 um: 20.3 um (99th percentile 18.2 um). The plan's about 17 um is not reached:
+       the masters that 2.0 uses make a group 1.92 um2, not 1.75, so the area holds 73 groups, not
+       80, and the open strips get a coarser grid (*IMPU specification*, Release 2.1: spare cells)
+   * - S4
+     - With 0.2 points of VDD margin, a feed model in the 2.1 configuration other than 2.0's could
+       decide the 3% verdict.
+     - medium
+     - The feed model is stated (five points across the rail's M7 strap at each of the 42 bumps,
+       210 in all), and ``impu32-spare`` takes 2.0's feed points unchanged.
+     - ``make RELEASE=2.1 frame``: the supply sources of the two configurations are equal (210
+       feed points), as are the power grid's wiring, die, rows, pins and SRAM places; a copy with
+       one feed point and one pin moved fails both; ``make RELEASE=2.1 bump-sources`` against the
+       2.1 layout; the IR run of ``impu32-spare`` against 2.0's figures (run record *Release 2.1:
+       tape-out base*)
+   * - S5
+     - A metal-only fix that drives an SRAM input from a spare flop misses the SRAM's 50 ps of hold
+       at the fast corner, because a group's buffer and inverters give about 30 ps and the next
+       group is 24 um away.
+     - medium
+     - Groups within 12 um of an SRAM's signal pins also hold four HB1xp67 hold-delay cells (38
+       groups, 152 cells, 8.9 um2 of the 149.4 um2).
+     - the spare report's list of the delay cells within 15 um of each SRAM's pins: 8 to 16 for
+       every one of the 20 SRAMs, at least 4 required

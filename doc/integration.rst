@@ -791,6 +791,82 @@ What changes for the top against 1.0
 * At the ports, one request a cycle and one region-table access cycle more, as *IMPU interface*
   states.
 
+Release 2.1: the tape-out base
+------------------------------
+
+Release 2.1, level ``impu32-spare``, is the 32-lane block laid out again with 73 spare cell groups
+(*IMPU specification*, Release 2.1: spare cells). It is the release that the chip tapes out, and a
+fix found after its base layers are made is wired in metal and vias from its spares. ``make
+RELEASE=2.1 handoff`` writes its views into ``build/impu32_spare/handoff`` under the same names as
+2.0's, and they take the place of 2.0's with no change of floorplan at the top:
+``make RELEASE=2.1 frame`` compares the 2.1 layout and abstract with 2.0's and finds the same die,
+core rows, 1,550 pins with their shapes and order, SRAM places and orientations, supply wiring
+(124,108 lines of the supply nets, which is the whole power grid), abstract size and pins, and the
+same 210 feed points in the two sign-off configurations. The abstracts' obstructions differ, since
+they follow each layout's routing. The netlist, SPEF and timing views are new.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group has two ``DFFHQNx1`` flops, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, two
+``INVx1``, ``XOR2x2``, ``AO21x1``, ``OA211x2``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``BUFx2`` and
+a ``TIELOx1``, all LVT, in three rows of about 3 um. The 38 groups within 12 um of an SRAM's pins
+also have four ``HB1xp67`` delay cells. Instances are named ``spare_REGION_NN_ROLE`` (``dff0``,
+``nand2``, ``dly3`` and so on), and each group's low net is ``spare_REGION_NN_low``. Centres of the
+groups, in block coordinates (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+   * - row channels (14 um), one column each
+     - 111.12, 158.56, 189.28
+     - 12.43 + 24.86 k (k = 0 to 6) at x 111.12 and 158.56; 11.25 + 22.5 k (k = 0 to 3) at
+       x 189.28
+   * - lane channels (40 um), two columns each
+     - 43.25, 63.25, 149.75, 169.75
+     - 211.68, 235.58, 259.49, 283.39
+   * - west strip
+     - 14.57, 43.70, 72.83
+     - 14.27 + 28.53 k (k = 0 to 6)
+   * - east strip
+     - 229.62
+     - 9.85 + 19.69 k (k = 0 to 14); the group at y 167.38 sits 2.7 um further west, beside the
+       fault log
+   * - east of the last bank column, above the check memories
+     - 197.64
+     - 104, 132, 160
+
+The groups with delay cells are those of the row and lane channels, the two west-strip groups at
+y 14.27 and 42.80 beside the stream table (x 72.83), and the east-strip groups at y 147.69 and 167.38
+beside the fault log. Every SRAM has at least 8 delay cells within 15 um of its pins.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix on the tape-out base keeps every cell, its place and the fill, and changes wires and vias
+alone:
+
+#. Change the RTL and synthesize it. Compare the registers of the new synthesis with the released
+   one, as for release 1.1, to find the changed cones.
+#. Map each changed cone onto spare cells of the groups nearest its logic, within about 20 um, and
+   use the delay cells of the same group for a path into an SRAM that needs hold.
+#. In a session from the released final DEF, take each used spare input off its group's low net and
+   connect it to the cone's nets. Leave unused spares tied. Destroy the wires of every net whose
+   pins changed, route them with the rest of the wiring held, and keep the fill.
+#. Sign off with a ``[frozen]`` table against the 2.1 final DEF that keeps ``base_layers``,
+   ``pins``, ``pin_order`` and ``outline``, so that sign-off shows that no cell, place or fill
+   changed, and prove the new netlist against the new RTL.
+
+A used spare flop is not on a scan chain. Its clock pin must be cut from the low net and joined to a
+leaf of the ``core_clk`` or ``cfg_clk`` tree near it, and its skew checked against the leaf's
+other flops. The chains keep their 32 chains and 31,313 flops, and scan shift is unchanged, but the
+spare flop is neither loaded nor observed by the chains: test patterns must treat it as a
+non-scan flop, whose state after a shift is unknown and whose input cone is observed only through
+the logic that it drives. The metal-only change must state each spare flop that it uses.
+
 What the top must measure
 -------------------------
 

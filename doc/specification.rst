@@ -702,6 +702,134 @@ Its synthesis has 97,474 cells and 16,555 um2 of cells, the scan swap adds 2,283
 floorplan script gives an outline of 246.24 um by 295.38 um (72,734 um2, aspect 1.1996, 61.79%
 with the row and track grid), which is the outline that joins the limits of ``impu32``.
 
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is the tape-out base of the 32-lane block: the function, sources, outline, pins and
+grid of release 2.0, laid out again with spare cell groups spread over the standard-cell area, so
+that a fix found after the base layers are made can be wired in metal and vias alone. It is level
+``impu32-spare`` (configuration ``signoff/impu32_spare.toml``, built in ``build/impu32_spare``),
+with the limits, clocks, modes, ports and budgets of ``impu32``. Release 2.2, the first metal-only
+change on it, will be a job of its own.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+The sources are 2.0's copy, with no new patch, and synthesis repeats 2.0's released synthesis to
+the byte (``make RELEASE=2.1 released-hashes`` checks its hash). The layout scripts are 2.0's copy
+with the patch of ``flow/impu32_spare``, which makes the placement stage run
+``flow/spares.tcl`` once the first global placement is done and the scan chains are stitched. The
+floorplan and supply grid stages are 2.0's and give the same floorplan DEF. Detailed placement,
+the clock tree, routing, repair and fill follow as in 2.0. No script or setting of releases 1.0
+and 2.0 is edited, so their stages keep their released inputs. Spare cells have no function, so
+synthesis would remove them from the RTL, and they are made by the layout flow instead.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds what a small fix needs: the 1.1 ECO used AND, OA211, AO21 and inverters, and a
+register or a pipeline stage needs flops. Each kind is the master, drive and threshold that the 2.0
+netlist uses most for that function, so that a fix is timed like the logic around it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - why
+   * - 2 flops
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - the flop that synthesis maps every register to (31,293 of 31,313); the scan swap makes the
+       chained ones ``SDFHx1``, and a spare flop stays a plain one, off the chains
+   * - NAND2, NOR2, AND2, OR2
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - the smallest drive of each that the netlist uses (the fractional drives are barred in
+       synthesis and repair)
+   * - 2 inverters, a buffer
+     - ``INVx1``, ``BUFx2``
+     - the most used inverter (18,325) and buffer (7,576)
+   * - XOR2
+     - ``XOR2x2``
+     - the most used XOR (1,760), narrower than ``XOR2x1``
+   * - AO21, OA211, AOI22, OAI22, AO22
+     - ``AO21x1``, ``OA211x2``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - the drives that the netlist uses most
+   * - tie-low
+     - ``TIELOx1``
+     - the netlist's own tie cell
+   * - 4 hold-delay cells, in groups beside SRAM pins
+     - ``HB1xp67``
+     - the delay cell that 2.0's hold repair uses most (3,276), about 12 ps each at the fast
+       corner, so that four give the 50 ps that an SRAM input needs in 12 ps steps
+
+All are LVT (``_L``). A group is 1.92 um2, and 2.16 um2 with the delay cells, placed as three rows of
+cells about 3 um wide. The plan's estimate of 1.75 um2 a group assumed smaller drives than the
+netlist uses.
+
+Places
+~~~~~~
+
+The stage finds the SRAMs, their columns and the channels between them by query, and places the
+groups by region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - columns
+     - groups
+   * - row channels (14 um, between bank columns), over the rows that both columns span
+     - one down the middle
+     - 7, 7 and 4, one every 24.9 um (22.5 um beside the check memories)
+   * - lane channels (40 um, between region table columns)
+     - two, 10 um in from the sides
+     - 8 each, one every 23.9 um
+   * - west strip (0 to 87.4 um, below the region tables)
+     - an even grid of 3 x 7
+     - 21, 29.1 um by 28.5 um
+   * - east strip (213 um to the east edge)
+     - one column of 15 down the middle
+     - 15, one every 19.7 um, the one over the fault log moved west of it
+   * - pocket east of the last bank column above the check memories (182.3 to 213 um, 90 to 174 um)
+     - one column of 3
+     - 3, one every 28 um
+
+That is 73 groups, 38 of them within 12 um of an SRAM's signal pins and so with the delay cells:
+1,320 cells, 149.4 um2, against the 151.3 um2 that the outline rule leaves (62% of 72,734 um2 less
+the 44,944 um2 of the frozen netlist). Utilization with the spares counted is 61.997%. No group
+lies in the routing channel between the macro rows, the gaps of the SRAM stacks, within 1 um of an
+SRAM or within 5 um of the die edge. Each group is put on legal sites at the nearest place to its
+target where all its cells fit clear of taps and blockages.
+
+The farthest standard cell is 20.3 um from the centre of its nearest group, in the west strip
+(99th percentile 18.2 um, median 9.5 um), against the plan's target of about 17 um. Reaching 17 um
+takes about 92 groups on a 24 um grid, 186 um2, which the outline rule does not leave. The area
+left after the channels is spread over the open strips at the grid above. Every SRAM has 8 to 16
+delay cells within 15 um of its pins.
+
+Ties, holds and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flops' clock and data pins included, is on the group's own low net,
+driven by its tie cell, never by a rail, so a fix cuts only metal. A spare flop's clock pin is
+tied low, so the clock tree builder does not see it, and its output is open. Every spare cell is
+placed ``LOCKED``. The spare gates and tie cells are also dont_touch, which keeps repair from
+buffering or sizing them; the flops are not, because a dont_touch flop stops the tree builder
+(finding S1 of *IMPU design review*). The groups are made after the scan swap and the stitch, so
+the chains keep 2.0's 31,313 flops, and a spare flop taken into use stays outside them.
+
+Layout trials
+~~~~~~~~~~~~~
+
+The flow is otherwise 2.0's, and three group layouts were routed. With each row channel's column
+running the whole height of the taller column beside it and 15 groups in the east strip, the
+layout closed (flow +11.1 ps setup, +12.3 ps hold) but left cells east of the last bank column 22.8 um
+from a group. Serving that pocket with 4 groups and the east strip with 14 left the ECO rounds
+after routing unable to close: a long net from a row-channel register to the egress check logic
+east of the check memories was rerouted through a congested stretch of M6 along the south edge,
+and the last round ended at -136 ps. The layout above, with 3 groups in the pocket and 15 in the
+east strip, closed at +12.9 ps setup and +12.3 ps hold in the flow.
+
 Verification
 ------------
 
