@@ -147,6 +147,10 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	if [ $$status -eq 0 ]; then echo "equivalence: proved"; \
 	elif grep -q "^equivalence " $(CURDIR)/tb/pending; then echo "equivalence: exit $$status, listed in tb/pending"; \
 	else echo "equivalence: exit $$status, not proved"; exit 1; fi
+	@spares=$$(grep -c "^ *[A-Za-z0-9_]* spare_[a-z0-9_]* (" $(EQUIV_NETLIST)); \
+	if [ $$spares -gt 0 ]; then \
+	  echo "equivalence: $$spares spare cells (spare_*) have open outputs and drive nothing, so eqcheck drops them with the other instances that no compare point sees"; \
+	fi
 
 .PHONY: equivalence
 
