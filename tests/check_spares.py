@@ -4,8 +4,8 @@
 #
 # Reads a layout of impu32-spare and reports its spare groups: the cells of
 # each type, the spare area, the utilization with the spares counted, the
-# standard cell farthest from its nearest group and the hold-delay cells
-# within reach of each SRAM's pins. It checks each against the limits of the
+# standard cell farthest from its nearest group (and, by unit, the farthest
+# register) and the hold-delay cells within reach of each SRAM's pins. It checks each against the limits of the
 # specification (section "Release 2.1: spare cells"), and that every spare
 # cell keeps its master and place (against PLACE_DEF, the placement stage's
 # DEF, where given), is held in place, has every input on its group's tie
@@ -175,6 +175,17 @@ result(nearest[worst] <= FARTHEST_LIMIT_UM,
        f"farthest standard cell from a group: {nearest[worst]:.1f} um, {cell_names[worst]} at "
        f"({cells[worst][0]:.1f}, {cells[worst][1]:.1f}) um (at most {FARTHEST_LIMIT_UM:.0f}; "
        f"{len(cells)} cells, 99th percentile {numpy.percentile(nearest, 99):.1f} um, median {numpy.median(nearest):.1f} um)")
+
+# the same by unit, over the registers, the cells that keep their unit's name
+by_unit = {}
+for index, name in enumerate(cell_names):
+    unit = name.split(".")[0]
+    if unit.startswith("u_") and "." in name:
+        by_unit.setdefault(unit, []).append(nearest[index])
+for unit, distances in sorted(by_unit.items()):
+    distances = numpy.array(distances)
+    print(f"note  {unit}: {len(distances)} registers, farthest {distances.max():.1f} um from a group, "
+          f"99th percentile {numpy.percentile(distances, 99):.1f} um, median {numpy.median(distances):.1f} um")
 
 # hold-delay cells within reach of each SRAM's pins
 delay_cells = [inst for group in spares.values() for role, inst in group["cells"].items() if role in DELAY]
