@@ -160,4 +160,6 @@ puts $channel "supply_nets_cut $supply_nets_cut"
 puts $channel "unconstrained_endpoints $unconstrained"
 puts $channel [format "setup_slack_ps %.2f" [sta::worst_slack -max]]
 puts $channel [format "hold_slack_ps %.2f" [sta::worst_slack -min]]
+puts $channel "slew_violations [sta::max_slew_violation_count]"
+puts $channel "capacitance_violations [sta::max_capacitance_violation_count]"
 close $channel

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Landing check of the routed layout's figures.
 
-A count above zero or a negative slack fails unless signoff/pending lists the
+A count above zero or a negative slack fails unless tb/pending lists the
 figure under its own name."""
 
 import sys
 
 COUNTS = ["router_violations", "unrouted_nets", "unconnected_supply_pins", "supply_nets_cut",
-          "unconstrained_endpoints"]
+          "unconstrained_endpoints", "slew_violations", "capacitance_violations"]
 SLACKS = ["setup_slack_ps", "hold_slack_ps"]
 
 
