@@ -823,8 +823,7 @@ groups, in block coordinates (um):
      - y
    * - row channels (14 um), one column each
      - 111.12, 158.56, 189.28
-     - 12.43 + 24.86 k (k = 0 to 6) at x 111.12 and 158.56; 11.25 + 22.5 k (k = 0 to 3) at
-       x 189.28
+     - 12.43 + 24.86 k (k = 0 to 6)
    * - lane channels (40 um), two columns each
      - 43.25, 63.25, 149.75, 169.75
      - 211.68, 235.58, 259.49, 283.39
@@ -835,13 +834,11 @@ groups, in block coordinates (um):
      - 229.62
      - 9.85 + 19.69 k (k = 0 to 14); the group at y 167.38 sits 2.7 um further west, beside the
        fault log
-   * - east of the last bank column, above the check memories
-     - 197.64
-     - 104, 132, 160
 
-The groups with delay cells are those of the row and lane channels, the two west-strip groups at
-y 14.27 and 42.80 beside the stream table (x 72.83), and the east-strip groups at y 147.69 and 167.38
-beside the fault log. Every SRAM has at least 8 delay cells within 15 um of its pins.
+The groups with delay cells are those of the lane channels and of the first two row channels, the
+four lowest of the third row channel (y up to 87.00, beside the check memories), the two
+west-strip groups at y 14.27 and 42.80 beside the stream table (x 72.83), and the east-strip groups
+at y 147.69 and 167.38 beside the fault log. Every SRAM has at least 8 delay cells within 15 um of its pins.
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~

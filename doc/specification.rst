@@ -778,9 +778,10 @@ groups by region:
    * - region
      - columns
      - groups
-   * - row channels (14 um, between bank columns), over the rows that both columns span
+   * - row channels (14 um, between bank columns), over the height of the taller column beside
+       each
      - one down the middle
-     - 7, 7 and 4, one every 24.9 um (22.5 um beside the check memories)
+     - 7 each, one every 24.9 um
    * - lane channels (40 um, between region table columns)
      - two, 10 um in from the sides
      - 8 each, one every 23.9 um
@@ -790,9 +791,6 @@ groups by region:
    * - east strip (213 um to the east edge)
      - one column of 15 down the middle
      - 15, one every 19.7 um, the one over the fault log moved west of it
-   * - pocket east of the last bank column above the check memories (182.3 to 213 um, 90 to 174 um)
-     - one column of 3
-     - 3, one every 28 um
 
 That is 73 groups, 38 of them within 12 um of an SRAM's signal pins and so with the delay cells:
 1,320 cells, 149.4 um2, against the 151.3 um2 that the outline rule leaves (62% of 72,734 um2 less
@@ -801,11 +799,16 @@ lies in the routing channel between the macro rows, the gaps of the SRAM stacks,
 SRAM or within 5 um of the die edge. Each group is put on legal sites at the nearest place to its
 target where all its cells fit clear of taps and blockages.
 
-The farthest standard cell is 20.3 um from the centre of its nearest group, in the west strip
-(99th percentile 18.2 um, median 9.5 um), against the plan's target of about 17 um. Reaching 17 um
-takes about 92 groups on a 24 um grid, 186 um2, which the outline rule does not leave. The area
-left after the channels is spread over the open strips at the grid above. Every SRAM has 8 to 16
-delay cells within 15 um of its pins.
+The farthest standard cell is 22.8 um from the centre of its nearest group (99th percentile
+19.1 um, median 9.7 um), against the plan's target of about 17 um. It lies east of the last bank
+column above the check memories, where the third row channel opens to 31 um, between that
+channel's column and the east strip's. Elsewhere the west strip's grid sets the figure, about
+20.3 um. Reaching 17 um takes about 92 groups on a 24 um grid, 186 um2, which the outline rule
+does not leave, so the area left after the channels is spread over the open strips at the grid
+above. By unit, the farthest register is 22.7 um from a group in the delivery, 21.8 in the stream
+lookup, 21.3 in the region check, 21.2 in the fault log, 19.6 in the ingress and 17.6 in the
+configuration, with medians of 8.9 to 11.7 um. Every SRAM has 8 to 16 delay cells within 15 um of
+its pins.
 
 Ties, holds and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -821,14 +824,18 @@ the chains keep 2.0's 31,313 flops, and a spare flop taken into use stays outsid
 Layout trials
 ~~~~~~~~~~~~~
 
-The flow is otherwise 2.0's, and three group layouts were routed. With each row channel's column
-running the whole height of the taller column beside it and 15 groups in the east strip, the
-layout closed (flow +11.1 ps setup, +12.3 ps hold) but left cells east of the last bank column 22.8 um
-from a group. Serving that pocket with 4 groups and the east strip with 14 left the ECO rounds
-after routing unable to close: a long net from a row-channel register to the egress check logic
-east of the check memories was rerouted through a congested stretch of M6 along the south edge,
-and the last round ended at -136 ps. The layout above, with 3 groups in the pocket and 15 in the
-east strip, closed at +12.9 ps setup and +12.3 ps hold in the flow.
+The flow is otherwise 2.0's, and three group layouts were routed. Two of them served the open
+area east of the last bank column with a column of its own, which brings the farthest cell to
+20.3 um, and ran the third row channel's column only beside the check memories. With 4 groups
+there and 14 in the east strip, the repair rounds after routing could not close: a long net from a
+row-channel register to the egress check logic east of the check memories was routed through a
+congested stretch of M6 along the south edge, and the last round ended at -136 ps. With 3 groups
+there and 15 in the east strip, the flow closed at +12.9 ps setup and +12.3 ps hold, but left one
+buffer input at 404 ps of slew against 320 ps, at the end of a net that the router took 235 um
+around the region table RT6 for a 38 um span. Two more repair rounds did not change it, and
+sign-off's electrical check failed that pin. The layout above, the first of the three, closed at
++11.1 ps setup and +12.3 ps hold in the flow with no slew or capacitance miss, so it is the one
+kept, at 22.8 um instead of 20.3 um for the farthest cell.
 
 Verification
 ------------

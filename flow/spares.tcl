@@ -40,10 +40,8 @@ set spare_widest_channel 45.0
 set spare_side_inset 10.0
 # The open strips take the area that the outline rule leaves once the
 # channels are served (0.62 x 72,734 - 44,944 = 151 um2 of spare cells):
-# an even grid of columns x rows in each. A pocket is the open area beside
-# the taller of two columns that a channel parts, here east of the last
-# bank column above the check memories.
-set spare_strip_grid {west {3 7} east {1 15} pocket1 {1 3}}
+# an even grid of columns x rows in each.
+set spare_strip_grid {west {3 7} east {1 15}}
 set spare_area_limit 151.0
 # A group with its centre this close to an SRAM's signal pins gets the
 # delay cells.
@@ -84,14 +82,9 @@ proc spare_macro_columns {block} {
   return [lsort -integer -index 0 $result]
 }
 
-# channels between neighbouring SRAM columns, over the rows that both
-# columns span; with pockets {x0 y0 x1 y1} where one column is taller,
-# the open area beside the taller one
-proc spare_channels {block {pockets_name {}}} {
-  if {$pockets_name ne {}} {
-    upvar $pockets_name pockets
-  }
-  set pockets {}
+# channels between neighbouring SRAM columns that share rows, over the
+# rows of the taller column
+proc spare_channels {block} {
   global spare_widest_channel
   set columns [spare_macro_columns $block]
   set channels {}
@@ -113,19 +106,7 @@ proc spare_channels {block {pockets_name {}}} {
     lassign $nearest ex0 ex1 ey0 ey1
     set gap [expr {$ex0 - $wx1}]
     if {$gap > 0 && $gap <= [spare_dbu $spare_widest_channel]} {
-      set y0 [expr {max($wy0, $ey0)}]
-      set y1 [expr {min($wy1, $ey1)}]
-      lappend channels [list $wx1 $y0 $ex0 $y1]
-      if {$ey1 < $wy1} {
-        lappend pockets [list $wx1 $ey1 $ex1 $wy1]
-      } elseif {$wy1 < $ey1} {
-        lappend pockets [list $wx0 $wy1 $ex0 $ey1]
-      }
-      if {$ey0 > $wy0} {
-        lappend pockets [list $wx1 $wy0 $ex1 $ey0]
-      } elseif {$wy0 > $ey0} {
-        lappend pockets [list $wx0 $ey0 $ex0 $wy0]
-      }
+      lappend channels [list $wx1 [expr {min($wy0, $ey0)}] $ex0 [expr {max($wy1, $ey1)}]]
     }
   }
   return $channels
@@ -147,7 +128,7 @@ proc spare_targets {block} {
   set pitch [spare_dbu $spare_pitch]
   set row_index 0
   set lane_index 0
-  foreach channel [spare_channels $block pockets] {
+  foreach channel [spare_channels $block] {
     lassign $channel x0 y0 x1 y1
     set count [expr {max(1, round(double($y1 - $y0) / $pitch))}]
     if {$x1 - $x0 <= [spare_dbu $spare_narrow_channel]} {
@@ -200,10 +181,6 @@ proc spare_targets {block} {
   set strips [dict create \
     west [list [$core xMin] [$core yMin] $west_x1 $west_y1] \
     east [list $east_x0 [$core yMin] [$core xMax] [$core yMax]]]
-  set index 0
-  foreach pocket $pockets {
-    dict set strips pocket[incr index] $pocket
-  }
   dict for {name box} $strips {
     if {![dict exists $spare_strip_grid $name]} {
       error "spares: no grid for the open strip $name"

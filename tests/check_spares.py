@@ -25,7 +25,7 @@ import odb
 
 # the specification's limits
 UTILIZATION_LIMIT = 62.0  # percent of the core, the outline rule with the spares counted
-FARTHEST_LIMIT_UM = 21.0  # standard cell to the centre of its nearest group (plan: about 17)
+FARTHEST_LIMIT_UM = 23.0  # standard cell to the centre of its nearest group (plan: about 17)
 DELAY_REACH_UM = 15.0  # hold-delay cells this close to an SRAM's pin edge count for it
 DELAY_CELLS_PER_SRAM = 4  # at least, within reach of every SRAM
 SRAM_CLEARANCE_UM = 1.0
