@@ -98,6 +98,15 @@ foreach pin [all_registers -clock_pins] {
 set channel [open $report a]
 puts $channel [format "worst register clock pin slew, all corners: %.1f ps at %s" $worst_slew $worst_pin]
 close $channel
+# Sign-off holds it to 60 ps at the typical corner; pins over 60 ps at the
+# slowest corner are counted, which is the stricter test.
+set clock_slew_limit 60.0
+set clock_slew_violations 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    incr clock_slew_violations
+  }
+}
 
 # landing figures
 # One line per figure for the landing check, which fails on any that is
@@ -162,4 +171,5 @@ puts $channel [format "setup_slack_ps %.2f" [sta::worst_slack -max]]
 puts $channel [format "hold_slack_ps %.2f" [sta::worst_slack -min]]
 puts $channel "slew_violations [sta::max_slew_violation_count]"
 puts $channel "capacitance_violations [sta::max_capacitance_violation_count]"
+puts $channel "clock_slew_violations $clock_slew_violations"
 close $channel

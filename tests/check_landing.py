@@ -7,7 +7,7 @@ figure under its own name."""
 import sys
 
 COUNTS = ["router_violations", "unrouted_nets", "unconnected_supply_pins", "supply_nets_cut",
-          "unconstrained_endpoints", "slew_violations", "capacitance_violations"]
+          "unconstrained_endpoints", "slew_violations", "capacitance_violations", "clock_slew_violations"]
 SLACKS = ["setup_slack_ps", "hold_slack_ps"]
 
 
