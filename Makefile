@@ -137,6 +137,7 @@ $(HASH_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(STAGE_CO
 
 ifeq ($(RELEASE),2.1)
 PLACE_SCRIPTS := $(FLOW_SCRIPTS)/spares.tcl
+ECO_SCRIPTS := $(FLOW_SCRIPTS)/clock_sinks.tcl
 endif
 
 $(HASH_DIR)/place: $(BUILD_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(PLACE_SCRIPTS) $(STAGE_COMMON) FORCE
@@ -148,7 +149,7 @@ $(HASH_DIR)/cts: $(BUILD_DIR)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(STAGE_COMMON
 $(HASH_DIR)/route: $(BUILD_DIR)/5_cts.odb $(FLOW_SCRIPTS)/route.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-$(HASH_DIR)/eco: $(BUILD_DIR)/6_route.odb $(FLOW_SCRIPTS)/eco.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/eco: $(BUILD_DIR)/6_route.odb $(FLOW_SCRIPTS)/eco.tcl $(ECO_SCRIPTS) $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
 else
@@ -224,7 +225,8 @@ $(WIDE_FLOW)/settings.tcl: $(wildcard flow/*.tcl) $(WIDE_FLOW_PATCHES)
 $(filter-out $(WIDE_FLOW)/settings.tcl,$(WIDE_FLOW_FILES)): $(WIDE_FLOW)/settings.tcl ;
 
 # The 2.1 copy of the layout scripts is the 2.0 copy with the patches of
-# flow/impu32_spare, which run flow/spares.tcl in the placement stage. Its
+# flow/impu32_spare, which run flow/spares.tcl in the placement stage and
+# flow/clock_sinks.tcl after the repair rounds of the ECO stage. Its
 # sources are the 2.0 copy's, so it has no source target of its own.
 SPARE_FLOW_PATCHES := $(sort $(wildcard flow/impu32_spare/*.patch))
 SPARE_FLOW_FILES := $(addprefix $(SPARE_FLOW)/,$(notdir $(wildcard flow/*.tcl)))
