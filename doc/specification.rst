@@ -821,6 +821,22 @@ buffering or sizing them; the flops are not, because a dont_touch flop stops the
 (finding S1 of *IMPU design review*). The groups are made after the scan swap and the stitch, so
 the chains keep 2.0's 31,313 flops, and a spare flop taken into use stays outside them.
 
+Clock sinks
+~~~~~~~~~~~
+
+The tree builder clusters register clock pins by place. In the 2.1 layout it put two delivery
+registers of the second row channel (``engine_left[1]`` and ``engine_left[2]``) on a leaf of the
+first, 40 um away across the bank columns, and their clock pins saw 93 ps of slew at the slow
+corner and 84 ps at the typical one, where sign-off allows 60 ps; the first whole sign-off run
+failed its clocks check on them alone. The ECO stage of 2.1 therefore ends, after its repair
+rounds, with a step on the routed database (``flow/clock_sinks.tcl``): each register clock pin
+over 60 ps at the slow corner moves to the nearest leaf whose driver has the same clock source
+(the same clock gate or port through buffers and inverters, with the same inversion), within
+15 um, and the two nets are routed again. Six pins moved, the two above and four at 60.6 to
+62.2 ps, each to a leaf 1.7 to 6.3 um away; the worst register clock slew became 37.9 ps at the
+slow corner, with setup and hold unchanged. The landing check now fails a layout with any register
+clock pin over 60 ps, or any slew or capacitance miss.
+
 Layout trials
 ~~~~~~~~~~~~~
 

@@ -299,6 +299,27 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 21,359
      - `Release 2.0: release run <15_release_2_0.rst>`_
+   * - ``impu32-spare`` group layouts: a column above the check memories (4 groups, east 1 x 14;
+       3 groups, east 1 x 15)
+     - uncommitted; edfce7a
+     - GDS
+     - -136.4 / +12.9
+     - -523.8 / 0
+     - +11.8 / +12.3
+     -
+     - 0
+     -
+     - `Release 2.1: tape-out base <16_release_2_1.rst>`_
+   * - ``impu32-spare``, kept group layout (flow's extraction)
+     - 7d49941
+     - GDS
+     - +11.1
+     - 0
+     - +12.3
+     - 4,297
+     - 0
+     -
+     - `Release 2.1: tape-out base <16_release_2_1.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 those of the ECO of release 1.1 under the name ``impu-eco1``, and those of the first whole run of
@@ -326,7 +347,12 @@ testbench patch, the 32-lane hand-off views, the 2.0 released hashes and eight j
 function part, CI passed in 1,197 s (19 min 57 s) on commit 37cfa6a from a fresh clone with an
 empty home folder, beside the last half hour of the release run of 2.0. The flow part ended after
 16 minutes and the 32-lane coverage check last. The rehearsal of commit ffed90f before it failed at
-the 1.1 register compare (*Release 2.0: release run*, Not run).
+the 1.1 register compare (*Release 2.0: release run*, Not run). With the 2.1 flow to GDS and its
+checks added (floorplan and spare checks, hand-off views, frame against 2.0, targets, landing, feed
+points, scan shift, equivalence and released hashes), CI passed in 1,174 s (19 min 34 s) on commit
+aaa3832 from a fresh clone with an empty home folder, beside the first whole sign-off run of
+``impu32-spare``. Its 2.1 final DEF was that run's (``1bb4e91f...``), 14 minutes after the start,
+and the flow part, 1.0 and 1.1 included, ended last.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
