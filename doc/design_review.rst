@@ -259,7 +259,7 @@ Release 2.1: spare cells
      - dont_touch on the spare gates and tie cells only (1,174 cells). The 146 spare flops are held
        by their placement status alone.
      - the clock tree stage of every ``impu32-spare`` build, which runs with the spare flops in
-       place; ``make RELEASE=2.1 spares`` on the final DEF: every spare cell, the 146 flops among
+       place, and the whole sign-off run's clocks check (31,313 register clock pins, none a spare); ``make RELEASE=2.1 spares`` on the final DEF: every spare cell, the 146 flops among
        them, keeps its master and place since placement, is held in place, and has every input on
        its group's tie cell; a copy with one flop moved a site and one input on another net fails
    * - S2
@@ -296,8 +296,8 @@ Release 2.1: spare cells
      - ``make RELEASE=2.1 frame``: the supply sources of the two configurations are equal (210
        feed points), as are the power grid's wiring, die, rows, pins and SRAM places; a copy with
        one feed point and one pin moved fails both; ``make RELEASE=2.1 bump-sources`` against the
-       2.1 layout; the IR run of ``impu32-spare`` against 2.0's figures (run record *Release 2.1:
-       tape-out base*)
+       2.1 layout; the IR run of ``impu32-spare``: 2.68% VDD and 2.23% VSS at 149.7 mW, against
+       2.80% and 2.24% at 149.8 mW in 2.0 (run record *Release 2.1: tape-out base*)
    * - S5
      - A metal-only fix that drives an SRAM input from a spare flop misses the SRAM's 50 ps of hold
        at the fast corner, because a group's buffer and inverters give about 30 ps and the next

@@ -805,6 +805,17 @@ core rows, 1,550 pins with their shapes and order, SRAM places and orientations,
 same 210 feed points in the two sign-off configurations. The abstracts' obstructions differ, since
 they follow each layout's routing. The netlist, SPEF and timing views are new.
 
+Timing and power of the 2.1 views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the second whole sign-off run of ``impu32-spare`` (layout of commit ccf3306): insertion delay
+at SS 391.7 ps (407.1 in 2.0), port skew 14.2 ps on ``core_clk`` and 4.0 ps on ``cfg_clk`` at SS
+(18.3 and 5.9), register clock slew 30.3 ps at TT; setup +20.5 ps and hold +12.1 ps inside the
+block; 149.7 mW on the workload, with 2.68% VDD and 2.23% VSS drop at the same feed points. The
+port budgets are met as in 2.0. The top's own timing must use the 2.1 views, since the tree and the
+paths inside differ, and six register clock pins sit on other leaves than the tree builder chose
+(*IMPU specification*, Release 2.1: spare cells, Clock sinks).
+
 Spare groups
 ~~~~~~~~~~~~
 

@@ -837,6 +837,16 @@ over 60 ps at the slow corner moves to the nearest leaf whose driver has the sam
 slow corner, with setup and hold unchanged. The landing check now fails a layout with any register
 clock pin over 60 ps, or any slew or capacitance miss.
 
+Results
+~~~~~~~
+
+The second whole sign-off run of ``impu32-spare`` (layout of commit ccf3306) ended SIGNOFF PASS
+with 29 checks: setup +20.5 ps at SS and hold +12.1 ps at FF (2.0: +25.1 and +9.4), scan shift
++656.8 and +12.1 ps, port skew 14.2 ps, IR drop 2.68% VDD and 2.23% VSS at 149.7 mW (2.80% and
+2.24% at 149.8 mW), rate, payload and latency as in 2.0, mutants 29 of 30 and 19 of 20, and the
+frozen check of pins, pin order and outline against 2.0's final DEF with 0 changes. What moved and
+why is in the run record *Release 2.1: tape-out base*. Its release run is still to be made.
+
 Layout trials
 ~~~~~~~~~~~~~
 

@@ -157,3 +157,125 @@ fails on any register clock pin over 60 ps, and the 2.1 ECO stage ends with the 
 The worst register clock slew became 37.9 ps at SS; setup +11.1 ps, hold +12.3 ps, no router
 violation and no slew or capacitance miss, as before the step (final DEF ``c3c6d928...``,
 commit ccf3306). Every other figure of the first run is in the table below.
+
+Second whole sign-off run
+-------------------------
+
+``signoff run signoff/impu32_spare.toml -j 4 --record`` on the layout with the clock sinks moved
+(commit ccf3306, final DEF ``c3c6d928...``) ended SIGNOFF PASS in 6,056 s (101 min), beside the
+project checks and a CI rehearsal, and wrote the level's 18 figures to ``signoff.csv`` (the row of
+``impu32-spare``, which the release bars compare):
+
+::
+
+  PASS  frozen       3 of 3 items passed, 302 s
+  PASS  clocks       13 of 13 items passed, 4682 s
+  PASS  drc          3 of 3 items passed, 5904 s
+  PASS  mutants      2 of 2 items passed, 6056 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS impu32-spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` compares the 2.1 layout with 2.0's final DEF and keeps pins, pin order and outline: 0
+changes in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``impu32``, release run of 2.0
+     - ``impu32-spare``, first run (clocks failed)
+     - ``impu32-spare``, second run
+   * - setup, func SS
+     - +25.1 ps, a table read of group 6 and its correction
+     - +20.5 ps, the same kind of path
+     - +20.5 ps, ``u_region6`` ``rd_out[61]`` to ``g_group[6].entries[0][26]``
+   * - hold, func FF / SS
+     - +9.4 / +30.4 ps
+     - +12.1 / +27.0 ps
+     - +12.1 / +27.0 ps
+   * - scan shift, setup SS / hold FF
+     - +785.6 / +9.8 ps
+     - +656.8 / +12.1 ps
+     - +656.8 / +12.1 ps
+   * - port skew, SS, ``core_clk`` / ``cfg_clk``
+     - 18.3 / 5.9 ps
+     - 13.0 / 4.0 ps
+     - 14.2 / 4.0 ps
+   * - clock skew, insertion at SS
+     - 38.2 ps, 407.1 ps
+     - 37.3 ps, 391.7 ps
+     - 37.3 ps, 391.7 ps
+   * - register clock slew, TT (at most 60 ps)
+     - 32.0 ps
+     - 83.9 ps at 2 pins
+     - 30.3 ps
+   * - IR drop VDD / VSS, power (workload, TT)
+     - 2.80% / 2.24%, 149.8 mW
+     - 2.68% / 2.23%, 149.7 mW
+     - 2.68% / 2.23%, 149.7 mW
+   * - rate, request rate, payload, latency
+     - 100, 100, 512 bits a cycle, 10 cycles
+     - the same
+     - the same
+   * - cells after repair, wire length
+     - 125,041, 1.587 m
+     - 127,219, 1.627 m
+     - 127,219, 1.627 m
+   * - coverage, lines / branches
+     - 98.8% / 97.9%
+     - 98.8% / 97.9%
+     - 98.8% / 97.9%
+   * - mutants, all / control
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+   * - DRC beyond stock, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+   * - checks passed
+     - 29, release bars
+     - 28, clocks failed
+     - 29, record written
+
+What moved by more than noise, and why:
+
+* Setup at SS is 4.6 ps lower. The worst path is again one of the eight table reads with its
+  SEC-DED correction, in group 6; the 1,320 spare cells took sites that the 2.0 placement used, so
+  the cells and repair buffers of that path lie differently. It stays above the 0 bar with 20.5 ps.
+* The scan-shift setup figure is the path from ``cfg_rst_n`` to its synchronizer, bounded to 952
+  ps. 2.0 drove it with one BUFx6f (119 ps); in 2.1 the repair put a chain of four BUFx2 on it (262
+  ps), still 657 ps inside the bound.
+* Hold at FF is 2.7 ps better and port skew 4 to 8 ps lower, from a slightly different tree.
+* The VDD drop is 0.12 points lower at 0.1 mW less power. Its worst point is a clock buffer at the
+  south-east corner in both layouts (243.0, 4.1 um in 2.1; 243.1, 7.3 um in 2.0), and the spares
+  change where the cells beside it draw their current. The feed points are the same 210
+  (``make RELEASE=2.1 frame``).
+* 2,178 more cells and 2.5% more wire: the spares (1,320) and the repair buffers around them.
+
+Project checks
+--------------
+
+``make RELEASE=2.1`` with every check of ``impu32`` and the two of its own ran on this layout and
+passed, each failing case as it must: released hashes (the synthesis on 2.0's hash), the floorplan
+check (22 passed, spare groups of the placement), targets (61.79% at the outline and 61.997% with
+the spares, SLVT 6.2%), landing (no router violation, no slew, capacitance or clock slew miss) and
+GDS layers, 210 feed points, scan shift through 32 chains (31,313 flops; 146 flops without scan,
+all spare flops), the four-state reset run, random-start, stray beat, equivalence with x free
+(proved; the 1,320 spare cells among the instances that the proof drops) and its planted gate
+(frame 17), lane count, slot phases, the SEC-DED unit bench, the hand-off views read back, the
+spare report and the frame against 2.0. The CI rehearsal of commit 6eb70e4 rebuilt the same final
+DEF from a fresh clone.
+
+Not run
+-------
+
+The release run of 2.1, one clean ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` of the
+four levels from a fresh clone, has not been made: it takes about four hours, and the row of
+``impu32-spare`` in ``signoff.csv``, which its record check needs, exists only since this run. The
+2.1 final netlist and DEF are therefore not yet in ``signoff/released.sha256``, and there is no tag
+``v2.1``. A first start of the release run, from commit 1f02d9a, was stopped in its first minutes,
+before any sign-off, once the missing row was found. Sign-off's DRC ran its deck on some of the
+windows, 150 of the 750, as for 2.0. No metal-only change has been tried on the spares; release 2.2 will be
+the first.

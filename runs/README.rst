@@ -320,10 +320,21 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      -
      - `Release 2.1: tape-out base <16_release_2_1.rst>`_
+   * - ``impu32-spare`` first whole sign-off run, clocks failed (2 pins); second, after the clock
+       sink step, SIGNOFF PASS
+     - 7d49941; ccf3306
+     - sign-off
+     - +20.5
+     - 0
+     - +12.1
+     -
+     - 0
+     - 21,628
+     - `Release 2.1: tape-out base <16_release_2_1.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
-those of the ECO of release 1.1 under the name ``impu-eco1``, and those of the first whole run of
-``impu32``. The cell area of the ``impu32`` sign-off row is the sign-off command's, after the tree
+those of the ECO of release 1.1 under the name ``impu-eco1``, those of the first whole run of
+``impu32``, and those of the second whole run of ``impu32-spare``. The cell area of the ``impu32`` sign-off row is the sign-off command's, after the tree
 and every repair.
 
 CI (``.ci/run``, ``make ci NUM_THREADS=8``) took 993 s on commit 7392eba, as its landing record
@@ -352,7 +363,11 @@ checks added (floorplan and spare checks, hand-off views, frame against 2.0, tar
 points, scan shift, equivalence and released hashes), CI passed in 1,174 s (19 min 34 s) on commit
 aaa3832 from a fresh clone with an empty home folder, beside the first whole sign-off run of
 ``impu32-spare``. Its 2.1 final DEF was that run's (``1bb4e91f...``), 14 minutes after the start,
-and the flow part, 1.0 and 1.1 included, ended last.
+and the flow part, 1.0 and 1.1 included, ended last. With the clock sink step of the 2.1 ECO
+stage and the clock slew figure of the landing check, CI passed in 1,396 s (23 min 16 s) on commit
+6eb70e4 from a fresh clone with an empty home folder, beside the second whole sign-off run of
+``impu32-spare``; its 2.1 final DEF was that run's (``c3c6d928...``), 17 minutes after the start,
+the 32-lane function part ended at 20.5 minutes and the flow part last.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit

@@ -51,3 +51,21 @@ impu32,setup_slack_ns,0.025143
 impu32,synth_cells,97474
 impu32,timed_endpoints,133918
 impu32,wire_length_um,1.58695e+06
+impu32-spare,bench_cycles,5251
+impu32-spare,bench_latency_cycles,10
+impu32-spare,bench_payload_bits_per_cycle,512
+impu32-spare,bench_rate_pct,100
+impu32-spare,bench_request_rate_pct,100
+impu32-spare,cell_area_um2,21628
+impu32-spare,core_area_um2,72734.4
+impu32-spare,die_area_um2,72734.4
+impu32-spare,excepted_endpoints,8
+impu32-spare,exceptions,6
+impu32-spare,hold_slack_ns,0.012068
+impu32-spare,max_delays_ns,0.952
+impu32-spare,period_ns,0.952
+impu32-spare,power_mw,149.666
+impu32-spare,setup_slack_ns,0.020502
+impu32-spare,synth_cells,97474
+impu32-spare,timed_endpoints,133918
+impu32-spare,wire_length_um,1.62655e+06
