@@ -403,7 +403,8 @@ landing: $(BUILD_DIR)/final/$(DESIGN_TOP).def
 # run (tag v1.1), and those of 2.0 from the layout of the 32-lane RTL freeze,
 # which a fresh clone rebuilt with the same hashes. Release 2.1 synthesizes
 # the 2.0 sources, so its synthesis must have 2.0's hash; its final netlist
-# and DEF join the list once its release run has made them.
+# and DEF come from the layout that its whole sign-off run passed (ccf3306),
+# which a fresh clone rebuilt with the same hashes.
 .PHONY: released-hashes
 
 released-hashes: final
