@@ -425,9 +425,13 @@ released-hashes: final
 # layouts are built one after another at NUM_THREADS, because a layout repeats
 # exactly only at a fixed thread count. Then the checks and whole sign-off run
 # of 1.0 followed by those of 1.1 go side by side with those of 2.0 followed
-# by those of 2.1, each level in its own build and sign-off folders. The two
-# 32-lane sign-offs never run at once, since each takes most of the memory.
-# The two chains log to build/signoff_released.log and build/signoff_wide.log.
+# by the project checks of 2.1, each level in its own build and sign-off
+# folders. The whole sign-off run of 2.1 comes last, alone: a sign-off run of a
+# 32-lane level rose to 29 GB alone and one of 1.1 to 32 GB, and in the first
+# release run of 2.1 the 2.1 sign-off beside that of 1.1 took the machine to
+# 45.8 GB of 47 and was stopped for memory. The two chains log to
+# build/signoff_released.log and build/signoff_wide.log, the last run to
+# build/signoff_spare.log.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes \
@@ -436,7 +440,7 @@ WIDE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random
   equivalence equivalence-planted lane-count latency-phases secded handoff
 SPARE_CHECKS := $(WIDE_CHECKS) spares frame
 ifeq ($(RELEASE),1.0)
-.PHONY: signoff-level signoff-released signoff-wide
+.PHONY: signoff-level signoff-released signoff-wide signoff-spare
 
 signoff:
 	$(MAKE) eco-source wide-source spare-source
@@ -445,6 +449,7 @@ signoff:
 	$(MAKE) RELEASE=2.0 final
 	$(MAKE) RELEASE=2.1 final
 	$(MAKE) -j 2 signoff-released signoff-wide
+	$(MAKE) signoff-spare
 
 signoff-released:
 	@echo "signoff: releases 1.0 and 1.1, log in $(BUILD_ROOT)/signoff_released.log"
@@ -453,10 +458,16 @@ signoff-released:
 	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_released.log; exit 1; }
 
 signoff-wide:
-	@echo "signoff: releases 2.0 and 2.1, log in $(BUILD_ROOT)/signoff_wide.log"
-	@{ $(MAKE) RELEASE=2.0 signoff-level && $(MAKE) RELEASE=2.1 signoff-level; } > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
+	@echo "signoff: release 2.0 and the project checks of 2.1, log in $(BUILD_ROOT)/signoff_wide.log"
+	@{ $(MAKE) RELEASE=2.0 signoff-level && $(MAKE) RELEASE=2.1 signoff-checks; } > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
 	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_wide.log; \
 	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_wide.log; exit 1; }
+
+signoff-spare:
+	@echo "signoff: release 2.1, log in $(BUILD_ROOT)/signoff_spare.log"
+	@$(MAKE) RELEASE=2.1 signoff-run > $(BUILD_ROOT)/signoff_spare.log 2>&1; \
+	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_spare.log; \
+	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_spare.log; exit 1; }
 
 signoff-level: final released-hashes check $(RELEASE_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -473,7 +484,15 @@ signoff-level: final released-hashes check $(WIDE_CHECKS)
 else
 signoff: signoff-level
 
-signoff-level: final released-hashes check $(SPARE_CHECKS)
+.PHONY: signoff-checks
+signoff-checks: final released-hashes check $(SPARE_CHECKS)
+
+signoff-level: signoff-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The whole sign-off run alone, once signoff-checks has passed.
+.PHONY: signoff-run
+signoff-run: final released-hashes
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 endif
 
