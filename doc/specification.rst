@@ -845,7 +845,10 @@ with 29 checks: setup +20.5 ps at SS and hold +12.1 ps at FF (2.0: +25.1 and +9.
 +656.8 and +12.1 ps, port skew 14.2 ps, IR drop 2.68% VDD and 2.23% VSS at 149.7 mW (2.80% and
 2.24% at 149.8 mW), rate, payload and latency as in 2.0, mutants 29 of 30 and 19 of 20, and the
 frozen check of pins, pin order and outline against 2.0's final DEF with 0 changes. What moved and
-why is in the run record *Release 2.1: tape-out base*. Its release run is still to be made.
+why is in the run record *Release 2.1: tape-out base*. In the first release run (commit 7bf4f02)
+the 2.1 sign-off was stopped for memory beside that of 1.1; run alone in the same fresh clone with
+the release bars, it ended SIGNOFF PASS with 30 checks and the same figures (run record *Release
+2.1: first release run*). A release run of the four levels is still to be made.
 
 Layout trials
 ~~~~~~~~~~~~~

@@ -276,6 +276,7 @@ four levels from a fresh clone, has not been made: it takes about four hours, an
 ``impu32-spare`` in ``signoff.csv``, which its record check needs, exists only since this run. The
 2.1 final netlist and DEF are therefore not yet in ``signoff/released.sha256``, and there is no tag
 ``v2.1``. A first start of the release run, from commit 1f02d9a, was stopped in its first minutes,
-before any sign-off, once the missing row was found. Sign-off's DRC ran its deck on some of the
+before any sign-off, once the missing row was found. The hashes were added afterwards (commit
+7bf4f02), and the first release run is its own record (*Release 2.1: first release run*). Sign-off's DRC ran its deck on some of the
 windows, 150 of the 750, as for 2.0. No metal-only change has been tried on the spares; release 2.2 will be
 the first.

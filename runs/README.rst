@@ -331,6 +331,17 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 21,628
      - `Release 2.1: tape-out base <16_release_2_1.rst>`_
+   * - first release run of 2.1: SIGNOFF PASS at ``impu``, ``impu-eco1`` and ``impu32``,
+       ``impu32-spare`` stopped for memory; then ``impu32-spare`` alone, SIGNOFF PASS (30 checks, record compared)
+     - 7bf4f02
+     - sign-off, release bars
+     - +20.5
+     - 0
+     - +12.1
+     -
+     - 0
+     - 21,628
+     - `Release 2.1: first release run <17_release_2_1_first_release_run.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 those of the ECO of release 1.1 under the name ``impu-eco1``, those of the first whole run of
