@@ -378,7 +378,9 @@ and the flow part, 1.0 and 1.1 included, ended last. With the clock sink step of
 stage and the clock slew figure of the landing check, CI passed in 1,396 s (23 min 16 s) on commit
 6eb70e4 from a fresh clone with an empty home folder, beside the second whole sign-off run of
 ``impu32-spare``; its 2.1 final DEF was that run's (``c3c6d928...``), 17 minutes after the start,
-the 32-lane function part ended at 20.5 minutes and the flow part last.
+the 32-lane function part ended at 20.5 minutes and the flow part last. With the 2.1 final hashes in the
+released list and the 2.1 sign-off last in ``make signoff``, CI passed in 1,645 s (27 min 25 s)
+on commit e41aafc from a fresh clone with an empty home folder, with 2.1 on its released hashes.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
