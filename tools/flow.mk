@@ -183,27 +183,35 @@ equivalence-planted: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v tests/cases/p
 .PHONY: equivalence-planted
 
 # Registers whose next state differs between the released and the patched
-# synthesis, compared register by register with paired names. Exit 1 with
-# the differences listed is the expected result, and exit 0 means that the
-# patch changes nothing.
+# synthesis, found by two eqcheck jobs, each with registers paired by name.
+# 1. Released against patched synthesis: exit 1 is expected, and the points
+#    that it reports as different, each with a witness, make the list.
+# 2. The released synthesis with the fan-in cones of the listed registers
+#    copied from the patched one, which is the edit that the layout gets,
+#    against the patched synthesis: exit 0, with its certificate checked,
+#    proves that no other register's next state changed, so the list is
+#    complete.
+# Exit 0 of the first job would mean that the patch changes nothing, and
+# fails the target, as exit 2 or any other does.
+# The first job's diagnosis of the points that it does not report as
+# different depends on the timing of its threads: with the same inputs, one
+# thread left 13,777 points undecided in each run, two threads 13,102 and
+# 62,487, eight threads on an idle machine none, and CI under load left
+# points undecided in 20 of 20 runs. Such a report marks its differences as
+# truncated, so the list comes from the points that it found and the second
+# job decides completeness. A list that misses a register fails the second
+# job (see compare-planted); the first job is then repeated, up to
+# COMPARE_ATTEMPTS times, and the target fails if no list is proved complete.
 COMPARE_DIR = $(realpath $(BUILD_DIR))/compare
-COMPARE_POINTS = import json, sys; \
+COMPARE_FOUND = import json, sys; \
   report = json.load(open(sys.argv[1])); \
-  comparison = report["comparison"]; \
-  sys.exit("differences truncated") if comparison["differences_truncated"] else None; \
-  print("\n".join(sorted(d["golden"].rsplit(":", 1)[0] for d in comparison["differences"])))
+  points = [d for d in report["comparison"]["differences"] if d["frames"] > 0 and d["witness"]]; \
+  print("\n".join(sorted(d["golden"].rsplit(":", 1)[0] for d in points)))
+COMPARE_UNDECIDED = import json, sys; \
+  print(json.load(open(sys.argv[1]))["diagnosis"]["undecided"])
+COMPARE_ATTEMPTS := 5
 
-# eqcheck's diagnosis of the points that it does not report as different
-# varies from run to run. With the same inputs and 8 threads, 3 of 10 runs
-# decided every point and the others left 565 to 11,625 undecided, and such a
-# report marks its differences as truncated. The job is repeated until one run
-# decides every point. If none of COMPARE_ATTEMPTS does, the list stays
-# truncated and the target fails.
-COMPARE_ATTEMPTS := 20
-COMPARE_COMPLETE = import json, sys; \
-  sys.exit(1 if json.load(open(sys.argv[1]))["comparison"]["differences_truncated"] else 0)
-
-$(BUILD_DIR)/compare/registers.txt: $(HASH_DIR)/compare
+$(BUILD_DIR)/compare/registers.txt: $(HASH_DIR)/compare scripts/eco_cones.py scripts/eco_netlist.py tools/compare_complete.sh
 	rm -rf $(COMPARE_DIR)
 	mkdir -p $(COMPARE_DIR)/inputs
 	cp $(RELEASED_DIR)/synth/$(DESIGN_TOP).v $(COMPARE_DIR)/inputs/released.v
@@ -232,19 +240,47 @@ $(BUILD_DIR)/compare/registers.txt: $(HASH_DIR)/compare
 	  echo "threads: $(NUM_THREADS)"; \
 	  echo "report_json: report.json"; \
 	} > $(COMPARE_DIR)/job.yaml
-	@cd $(COMPARE_DIR) && for attempt in $$(seq $(COMPARE_ATTEMPTS)); do \
+	@cd $(COMPARE_DIR) && complete=1 && for attempt in $$(seq $(COMPARE_ATTEMPTS)); do \
 	  $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; \
 	  cp eqcheck.log eqcheck_$$attempt.log; \
-	  if [ $$status -ne 1 ] || python3 -c '$(COMPARE_COMPLETE)' report.json; then break; fi; \
+	  tail -1 eqcheck.log; \
+	  if [ $$status -ne 1 ]; then echo "compare: exit $$status, expected 1 with the changed registers listed"; exit 1; fi; \
+	  python3 -c '$(COMPARE_FOUND)' report.json > registers.txt.new || exit 1; \
+	  test -s registers.txt.new || { echo "compare: no changed register listed"; exit 1; }; \
+	  undecided=$$(python3 -c '$(COMPARE_UNDECIDED)' report.json) || exit 1; \
+	  echo "compare: attempt $$attempt: $$(wc -l < registers.txt.new) registers differ, $$undecided other points undecided"; \
+	  $(CURDIR)/tools/compare_complete.sh $(COMPARE_DIR) $(COMPARE_DIR)/registers.txt.new $(COMPARE_DIR)/complete $(PLATFORM_DIR)/lef.txt; \
+	  complete=$$?; \
+	  if [ $$complete -eq 100 ]; then exit 1; fi; \
+	  if [ $$complete -eq 0 ]; then echo "compare: attempt $$attempt: the list is proved complete"; break; fi; \
+	  echo "compare: attempt $$attempt: the second job ended with exit $$complete, so the list is not proved complete"; \
 	done; \
-	tail -2 $(COMPARE_DIR)/eqcheck.log; \
-	echo "compare: attempt $$attempt of at most $(COMPARE_ATTEMPTS), exit $$status"; \
-	if [ $$status -ne 1 ]; then echo "compare: exit $$status, expected 1 with the changed registers listed"; exit 1; fi
-	python3 -c '$(COMPARE_POINTS)' $(COMPARE_DIR)/report.json > $@.new
-	@test -s $@.new || { echo "compare: no changed register listed"; exit 1; }
+	if [ $$complete -ne 0 ]; then echo "compare: no list proved complete in $(COMPARE_ATTEMPTS) attempts"; exit 1; fi
 	mv $@.new $@
 	@echo "compare: $$(wc -l < $@) registers changed"; cat $@
+
+# The second job on a list with its first register left out: it passes only
+# when eqcheck exits 1 and its report names the left-out register as
+# different, so an incomplete list is seen to fail.
+COMPARE_PLANTED = import json, sys; \
+  report = json.load(open("report.json")); \
+  left_out = open(sys.argv[1]).read().split()[0]; \
+  points = [d["golden"] for d in report["comparison"]["differences"] if d["frames"] > 0 and d["witness"]]; \
+  print("\n".join("compare-planted: %s differs" % p for p in points)); \
+  sys.exit(report["verdict"] != "NOT-EQUIVALENT" or left_out + ":data" not in points)
+
+compare-planted: $(BUILD_DIR)/compare/registers.txt
+	@test $$(wc -l < $<) -ge 2 || { echo "compare-planted: the list has fewer than two registers"; exit 1; }
+	tail -n +2 $< > $(COMPARE_DIR)/planted_registers.txt
+	@$(CURDIR)/tools/compare_complete.sh $(COMPARE_DIR) $(COMPARE_DIR)/planted_registers.txt $(COMPARE_DIR)/planted $(PLATFORM_DIR)/lef.txt; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "compare-planted: exit $$status, the left-out register $$(head -1 $<) was not caught"; exit 1; fi; \
+	cd $(COMPARE_DIR)/planted && python3 -c '$(COMPARE_PLANTED)' $< \
+	  || { echo "compare-planted: exit 1 without the left-out register among the failing points"; exit 1; }; \
+	echo "compare-planted: caught, the list without $$(head -1 $<) is not complete"
+
+.PHONY: compare-planted
 
 # The released final netlist must fail against release 1.1 exactly at the
 # registers that the compare found. A job with the patched RTL as the
