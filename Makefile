@@ -540,8 +540,10 @@ latency-phases: latency-phases-run
 # equivalence, early sign-off and hand-off views. The flow of the tape-out
 # base, release 2.1, then runs to GDS with its floorplan and spare checks,
 # its frame against 2.0, scan shift, equivalence and hand-off views, and
-# releases 1.0 and 1.1 are rebuilt to their final layouts. All are held to
-# the released hashes.
+# releases 1.0 and 1.1 are rebuilt to their final layouts, 1.1 with the
+# planted case of its register compare (a list with a register left out must
+# fail the proof that the list is complete). All are held to the released
+# hashes.
 CI_OUT := $(BUILD_ROOT)/signoff
 CI_PARTS := ci-function-impu ci-function-impu-eco1 ci-function-impu32 ci-flow
 
@@ -568,7 +570,7 @@ ci-flow:
 	$(MAKE) RELEASE=2.1 check final
 	$(MAKE) RELEASE=2.1 spares handoff frame targets landing bump-sources scan-shift equivalence released-hashes
 	$(MAKE) released-hashes
-	$(MAKE) RELEASE=1.1 released-hashes
+	$(MAKE) RELEASE=1.1 released-hashes compare-planted
 
 ci:
 	$(MAKE) eco-source wide-source spare-source
