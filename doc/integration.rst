@@ -814,7 +814,9 @@ at SS 391.7 ps (407.1 in 2.0), port skew 14.2 ps on ``core_clk`` and 4.0 ps on `
 block; 149.7 mW on the workload, with 2.68% VDD and 2.23% VSS drop at the same feed points. The
 port budgets are met as in 2.0. The top's own timing must use the 2.1 views, since the tree and the
 paths inside differ, and six register clock pins sit on other leaves than the tree builder chose
-(*IMPU specification*, Release 2.1: spare cells, Clock sinks).
+(*IMPU specification*, Release 2.1: spare cells, Clock sinks). The release run of 2.1 (commit
+de2cf12, tag ``v2.1``) rebuilt the same layout (final DEF ``c3c6d928...``) and gave the same
+figures.
 
 Spare groups
 ~~~~~~~~~~~~

@@ -848,7 +848,9 @@ frozen check of pins, pin order and outline against 2.0's final DEF with 0 chang
 why is in the run record *Release 2.1: tape-out base*. In the first release run (commit 7bf4f02)
 the 2.1 sign-off was stopped for memory beside that of 1.1; run alone in the same fresh clone with
 the release bars, it ended SIGNOFF PASS with 30 checks and the same figures (run record *Release
-2.1: first release run*). A release run of the four levels is still to be made.
+2.1: first release run*). The release run of commit de2cf12, with the 2.1 sign-off last and
+alone, ended SIGNOFF PASS at all four levels with the same figures (run record *Release 2.1:
+release run*), and release 2.1 is that commit, tag ``v2.1``.
 
 Layout trials
 ~~~~~~~~~~~~~

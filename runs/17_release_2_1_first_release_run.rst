@@ -113,6 +113,7 @@ not signed off by one ``make signoff``.
 Not run
 -------
 
-The release run of the new arrangement, and so the tag ``v2.1``. No CI rehearsal of commits 7bf4f02
+The release run of the new arrangement, and so the tag ``v2.1``, in this run; the next release run,
+from commit de2cf12, made both (*Release 2.1: release run*). No CI rehearsal of commits 7bf4f02
 or 792c967 was made: they change the released list and the ``make signoff`` targets, which CI
 checks (released hashes) or does not call.

@@ -342,6 +342,17 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 21,628
      - `Release 2.1: first release run <17_release_2_1_first_release_run.rst>`_
+   * - release run of 2.1: SIGNOFF PASS at ``impu``, ``impu-eco1``, ``impu32`` and ``impu32-spare``,
+       the 2.1 sign-off last and alone
+     - de2cf12
+     - sign-off, release bars
+     - +20.5
+     - 0
+     - +12.1
+     -
+     - 0
+     - 21,628
+     - `Release 2.1: release run <18_release_2_1_release_run.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 those of the ECO of release 1.1 under the name ``impu-eco1``, those of the first whole run of
@@ -380,14 +391,21 @@ stage and the clock slew figure of the landing check, CI passed in 1,396 s (23 m
 ``impu32-spare``; its 2.1 final DEF was that run's (``c3c6d928...``), 17 minutes after the start,
 the 32-lane function part ended at 20.5 minutes and the flow part last. With the 2.1 final hashes in the
 released list and the 2.1 sign-off last in ``make signoff``, CI passed in 1,645 s (27 min 25 s)
-on commit e41aafc from a fresh clone with an empty home folder, with 2.1 on its released hashes.
+on commit e41aafc from a fresh clone with an empty home folder, with 2.1 on its released hashes. The CI run of commit de2cf12 failed at the 1.1 register compare, whose job left
+points undecided in 20 runs of 20 (*Release 2.1: release run*, CI). With the compare's list proved
+complete by a second job and its planted case added, CI passed in 1,640 s (27 min 20 s) on commit
+8e6c346 from a fresh clone with an empty home folder, beside the last half hour of the 1.1 sign-off
+of the release run.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
 9183c6c). ``impu_units.png``, the picture of the README's Release 1.0 section, shows the same layout
 with each cell shaded by its unit (``make picture``, ``scripts/picture_units.py``), and
-``impu32_units.png``, the README's first picture, shows the 32-lane layout of commit 5740576 in the
-same way (``make RELEASE=2.0 picture``). Only registers and SRAMs keep their unit in
+``impu32_units.png``, the picture of the README's Release 2.0 section, shows the 32-lane layout of
+commit 5740576 in the same way (``make RELEASE=2.0 picture``), and ``impu32_spare_units.png``, the
+README's first picture, shows the released 2.1 layout (final DEF ``c3c6d928...``) with its spare
+groups marked (``make RELEASE=2.1 picture``); drawn from that DEF, it is byte for byte the picture
+first drawn from the layout before the clock sink step (``1bb4e91f...``). Only registers and SRAMs keep their unit in
 their names, so the script gives every other cell the unit of the registers that it connects to,
 nearest first. That assigned 106,229 of the 109,515 cells, and the rest are clock tree buffers and a
 few repair buffers on nets with many loads. The picture shows that the placer filled most of the
