@@ -13,7 +13,8 @@ A cycle is one ``core_clk`` period unless it says ``cfg_clk``. A transfer on a v
 the rising edge that ends a cycle in which the signal is 1. Every output is driven from a flip-flop.
 Every input is captured in a flip-flop before any logic, except ``cfg_bready`` and ``cfg_rready``
 (see `AXI4-Lite port`_). Classes are numbered 0 posted, 1 non-posted, 2 completion, and a 3-bit
-class vector has the posted class in bit 0.
+class vector has the posted class in bit 0. A B response is counted from the first cycle in which
+``cfg_bvalid`` is 1.
 
 Ports
 -----
@@ -90,7 +91,8 @@ Ports
    * - ``tx_active``
      - out
      - core
-     - 1 while the egress side is in operation. See `Resets`_.
+     - 1 while the egress side is in operation. No ``tx_`` transfer is made while it is 0. See
+       `Resets`_.
    * - ``tx_hdr_credit[2:0]``
      - in
      - core
@@ -226,10 +228,11 @@ each of its beats. The block returns credits by pulses as it frees space.
 
 The controller holds no credits while ``rx_active`` is 0. When it sees ``rx_active`` rise, it holds
 exactly the initial counts, and from then on adds one credit for each pulse. A header credit is
-returned once the TLP has left at the egress port or has been dropped. A data credit is returned for
-each beat once it has been read from the buffer for egress, or once its TLP has been dropped or sent
-without data. Returns are made at most one pulse per class and channel per cycle, in a later cycle
-than the event that freed the space, so several frees are returned over several cycles.
+returned once the TLP has been dropped, or at the earliest in the cycle in which its header without
+data, or its last beat, is at the ``tx_`` pins. A data credit is returned for each beat once it has
+been read from the buffer for egress, or once its TLP has been dropped or sent without data, in a
+later cycle than that event. Returns are made at most one pulse per class and channel per cycle, so
+several frees are returned over several cycles.
 
 When ``rx_active`` falls, the controller abandons every TLP it has started, including the unsent
 beats of a header already sent, and drops all its credits. The first transfer after ``rx_active``
@@ -244,7 +247,9 @@ unchanged. A TLP with data goes out with ``tx_hdr_valid`` in the cycle of its fi
 other beats follow in order. ``tx_data_valid`` may drop within a TLP, and a header without data may
 go out in any cycle, also within another TLP's beats. A blocked non-posted request goes out as a
 header alone with ``tx_hdr_abort`` set, and its beats, if any, are discarded. A blocked posted
-request is dropped and never appears.
+request is dropped and never appears. A TLP has left once its header without data, or its last
+beat, is at the ``tx_`` pins, and this is what leaving means for ``SYNC``, ``STATUS`` bit 1 and the
+header credit.
 
 Each beat goes out with the eight check bytes that the ingress computed, ``tx_data_ecc[8k+7:8k]``
 for data bits 64k+63 to 64k, in the (72,64) code below. ``tx_data_poison`` is 1 when at least one
@@ -255,7 +260,9 @@ The block sends a TLP only when it holds one header credit of the class and, for
 that is not aborted, a data credit for each of its beats. It holds no tx credits after a core reset.
 Once ``tx_active`` has risen, the bridge grants by pulses only credits for space that is free, and
 grants the rest one for one as its older TLPs drain. While ``tx_active`` is 0 the bridge discards any
-partial TLP.
+partial TLP. The bridge never has more than 255 header credits and 1,023 data credits of a class
+granted and not yet used by the block, and it must be able to grant at least one header credit and
+64 data credits of each class, since a TLP can carry 64 beats.
 
 Ordering
 --------
@@ -288,7 +295,8 @@ A memory request passes when protection is enabled (``CTRL.enable``), its addres
 release 1.1), its stream entry gives a context, it is in range, and some enabled region of that
 context contains it and permits its access. Otherwise it is blocked with the first fault of this list
 that applies, where ``ADDRESS_TYPE`` (code 9, from release 1.1) is checked second after
-``UNSUPPORTED``, ahead of ``TABLE_ECC``:
+``UNSUPPORTED``, ahead of ``TABLE_ECC``. ``DISABLED`` ranks first for every checked TLP, including
+the kinds that are blocked as ``UNSUPPORTED``:
 
 .. list-table:: Fault types
    :header-rows: 1
@@ -331,7 +339,8 @@ that applies, where ``ADDRESS_TYPE`` (code 9, from release 1.1) is checked secon
 
 Each blocked request, and each poisoned beat, writes one fault record. The check of a request uses
 the tables as they stand when its lookup starts. A table change answered by its B response applies
-to every request that arrives at the pins at least 4 cycles after that response.
+to every request that arrives at the pins at least 4 cycles after that response, and the same holds
+for a write to ``CTRL``.
 
 Reference timing
 ----------------
@@ -390,7 +399,8 @@ nothing and is answered SLVERR. Responses are OKAY (00) or SLVERR (10). ``cfg_br
 response per access.
 
 While ``rx_active`` is 0, every access to a register marked *core* below, and to either table,
-answers SLVERR and changes nothing. Unmapped addresses answer SLVERR. Reserved bits read 0.
+answers SLVERR and changes nothing. Unmapped addresses answer SLVERR. A write to a register marked
+RO, or a read of ``COMMIT``, answers SLVERR and changes nothing. Reserved bits read 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -436,8 +446,8 @@ answers SLVERR and changes nothing. Unmapped addresses answer SLVERR. Reserved b
      - RW
      - core
      - A write starts a sync. Read: 0 pending. It reads 0 only once every TLP that reached the
-       ``rx_`` pins at least 4 cycles before the write's B response has left or been dropped. Whether
-       it waits for TLPs that arrived later is free.
+       ``rx_`` pins at least 4 cycles before the write's B response has left or been dropped, and
+       it waits for no TLP that reaches the ``rx_`` pins after the B response.
    * - 0x001C
      - ``FAULT_COUNT``
      - RO
@@ -453,7 +463,9 @@ answers SLVERR and changes nothing. Unmapped addresses answer SLVERR. Reserved b
      - RW
      - core
      - 15:0 single-bit errors seen, saturating: one for each table word, log record or egress beat
-       read with one. A write clears it.
+       read with one. Every checked TLP reads its stream word, and its context's eight region words
+       only when the stream word gives a context and no fault ahead of ``RANGE`` applies. Each word
+       so read counts once. A write clears it.
    * - 0x0028
      - ``ECC_UNCORRECTED``
      - RW
@@ -463,7 +475,8 @@ answers SLVERR and changes nothing. Unmapped addresses answer SLVERR. Reserved b
      - ``ERR_INJECT``
      - RW
      - core
-     - 4:0 target, 8 double, 23:16 bit, 31 armed. See `Error injection`_.
+     - 4:0 target, 8 double, 23:16 bit, 31 armed. See `Error injection`_. A target above 19
+       flips nothing and stays armed.
    * - 0x0030
      - ``FAULT_HEAD_LO``
      - RO
@@ -474,7 +487,10 @@ answers SLVERR and changes nothing. Unmapped addresses answer SLVERR. Reserved b
      - RO
      - core
      - oldest record: 15:0 requester ID, 21:16 context (0 without one), 23:22 class, 24 write
-       access, 31 valid. A read with valid 1 removes the record.
+       access, 31 valid. A read with valid 1 removes the record. The context is that of the
+       request's stream entry whenever the entry gives one, for every fault that the lookup finds,
+       and 0 in a ``BUFFER_ECC`` record. Write access is 1 for MWr and AtomicOps and 0 for every
+       other kind. A completion's ``BUFFER_ECC`` record has page 0 and its Completer ID in 15:0.
    * - 0x0040 + 8 *e*
      - ``STAGE_LO[e]``
      - RW
@@ -507,9 +523,9 @@ A write to ``COMMIT`` puts the staged entries whose mask bit is set into the reg
 *k* of context *c* as one change. With mask ``4'hF`` the word is written without being read, which
 also repairs a word with an uncorrectable error. With any other mask the word is read, corrected and
 merged. If that read finds an uncorrectable error, nothing is written, the response is SLVERR, and a
-``TABLE_ECC`` record is logged with the context and class 0. A mask of 0 changes nothing and answers
-OKAY. Lookups see a region word either wholly before or wholly after a commit. A write to
-``STREAM[i]`` replaces the entry.
+``TABLE_ECC`` record is logged with the context and with class, page, requester ID and write access
+0. A mask of 0 changes nothing and answers OKAY. Lookups see a region word either wholly before or
+wholly after a commit. A write to ``STREAM[i]`` replaces the entry.
 
 Fault log
 ---------
@@ -518,9 +534,10 @@ Records enter a queue of four entries ahead of the 128-record log. Up to three r
 one cycle (a lookup fault, an egress error, a refused commit), and all of them are kept while there
 is room. A record that finds the queue or the log full is lost and counted in ``FAULT_LOST``. Reads of
 ``FAULT_HEAD_*`` go to the log in cycles without a record write, so a read during a burst of records
-waits, but is answered. The head changes only when ``FAULT_HEAD_HI`` is read with valid 1, so software
-reads ``FAULT_HEAD_LO`` once ``FAULT_COUNT`` is not 0 and then ``FAULT_HEAD_HI``. A record stored with
-a single error reads corrected, and one with an uncorrectable error reads with its fields as stored.
+waits, but is answered. With the log empty, both registers read 0. The head changes only when
+``FAULT_HEAD_HI`` is read with valid 1, so software reads ``FAULT_HEAD_LO`` once ``FAULT_COUNT`` is
+not 0 and then ``FAULT_HEAD_HI``. A record stored with a single error reads corrected, and one with
+an uncorrectable error reads with its fields as stored.
 Each read of either register counts such an error once in ``ECC_CORRECTED`` or
 ``ECC_UNCORRECTED``. ``IRQ_STATUS`` bit 0 is set for each record written, bit 1 for each record lost.
 
@@ -531,7 +548,7 @@ Error injection
 0 is the stream table, 1 to 8 the region tables of groups 0 to 7, 9 to 16 the buffer data macros
 DB0 to DB7, 17 and 18 the check macros DC0 and DC1, and 19 the fault log. On that SRAM's next write
 bit ``bit`` of the word (modulo the word's width) is inverted, and with ``double`` set bit ``bit``+1
-as well. ``armed`` then clears. Writes done by the core reset's table clear are not injected. In the
+(also modulo the width) as well. ``armed`` then clears, and the other fields keep their values. Writes done by the core reset's table clear are not injected. In the
 buffer, DB0 to DB3 hold data bits 127:0 to 511:384 of the first beat of a row and DB4 to DB7 of the
 second, and DC0 and DC1 hold the two beats' check bytes.
 
