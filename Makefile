@@ -12,6 +12,10 @@ NUM_THREADS ?= 8
 # Release 2.1 (level impu32-spare) is the 32-lane tape-out base: the 2.0
 # sources laid out again with spare cell groups, built with RELEASE=2.1 from
 # a copy of the 2.0 layout scripts with the patches of flow/impu32_spare.
+# Releases 1.2 (level impu-eco2) and 2.2 (level impu32-eco1) take the
+# patches of eco/port_faults on the 1.1 and 2.0 sources, and are laid out
+# afresh with copies of the 1.0 and the 2.1 layout scripts that keep the
+# released outlines (flow/impu_eco2, flow/impu32_eco1).
 RELEASE ?= 1.0
 BUILD_ROOT := $(CURDIR)/build
 RELEASED_DIR := $(BUILD_ROOT)/$(DESIGN_TOP)
@@ -22,6 +26,12 @@ WIDE_SRC := $(WIDE_DIR)/src
 WIDE_FLOW := build/impu32/flow
 SPARE_DIR := $(BUILD_ROOT)/impu32_spare
 SPARE_FLOW := build/impu32_spare/flow
+FIX_DIR := $(BUILD_ROOT)/impu_eco2
+FIX_SRC := $(FIX_DIR)/src
+FIX_FLOW := build/impu_eco2/flow
+FIX_WIDE_DIR := $(BUILD_ROOT)/impu32_eco1
+FIX_WIDE_SRC := $(FIX_WIDE_DIR)/src
+FIX_WIDE_FLOW := build/impu32_eco1/flow
 FLOW_SCRIPTS := flow
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := $(RELEASED_DIR)
@@ -41,8 +51,18 @@ BUILD_DIR := $(SPARE_DIR)
 DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(WIDE_SRC))/design.json
 SIGNOFF_CONFIG := signoff/impu32_spare.toml
 FLOW_SCRIPTS := $(SPARE_FLOW)
+else ifeq ($(RELEASE),1.2)
+BUILD_DIR := $(FIX_DIR)
+DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(FIX_SRC))/design.json
+SIGNOFF_CONFIG := signoff/impu_eco2.toml
+FLOW_SCRIPTS := $(FIX_FLOW)
+else ifeq ($(RELEASE),2.2)
+BUILD_DIR := $(FIX_WIDE_DIR)
+DESIGN_JSON := $(patsubst $(CURDIR)/%,%,$(FIX_WIDE_SRC))/design.json
+SIGNOFF_CONFIG := signoff/impu32_eco1.toml
+FLOW_SCRIPTS := $(FIX_WIDE_FLOW)
 else
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1)
+$(error RELEASE is 1.0, 1.1, 1.2, 2.0, 2.1 or 2.2)
 endif
 PLATFORM_DIR := $(BUILD_ROOT)/platform
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -74,6 +94,10 @@ ifeq ($(RELEASE),1.0)
 RTL_FILES := $(RELEASED_RTL_FILES)
 else ifeq ($(RELEASE),1.1)
 RTL_FILES := $(patsubst $(CURDIR)/%,$(ECO_SRC)/%,$(RELEASED_RTL_FILES))
+else ifeq ($(RELEASE),1.2)
+RTL_FILES := $(patsubst $(CURDIR)/%,$(FIX_SRC)/%,$(RELEASED_RTL_FILES))
+else ifeq ($(RELEASE),2.2)
+RTL_FILES := $(patsubst $(CURDIR)/%,$(FIX_WIDE_SRC)/%,$(RELEASED_RTL_FILES))
 else
 RTL_FILES := $(patsubst $(CURDIR)/%,$(WIDE_SRC)/%,$(RELEASED_RTL_FILES))
 endif
@@ -135,7 +159,7 @@ $(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_SCRIPTS)/floorplan.tc
 $(HASH_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 PLACE_SCRIPTS := $(FLOW_SCRIPTS)/spares.tcl
 ECO_SCRIPTS := $(FLOW_SCRIPTS)/clock_sinks.tcl
 endif
@@ -243,6 +267,51 @@ $(SPARE_FLOW)/settings.tcl: $(wildcard flow/*.tcl) $(WIDE_FLOW_PATCHES) $(SPARE_
 
 $(filter-out $(SPARE_FLOW)/settings.tcl,$(SPARE_FLOW_FILES)): $(SPARE_FLOW)/settings.tcl ;
 
+# The source copies of releases 1.2 and 2.2 are those of 1.1 and 2.0 with
+# the patches of eco/port_faults on top. Their layout scripts are the 1.0
+# and 2.1 copies with one patch each, which keeps the released outline.
+FIX_PATCHES := $(sort $(wildcard eco/port_faults/*.patch))
+FIX_FLOW_PATCHES := $(sort $(wildcard flow/impu_eco2/*.patch))
+FIX_WIDE_FLOW_PATCHES := $(sort $(wildcard flow/impu32_eco1/*.patch))
+
+.PHONY: fix-source
+
+fix-source: $(FIX_SRC)/design.json $(FIX_WIDE_SRC)/design.json $(FIX_FLOW)/settings.tcl $(FIX_WIDE_FLOW)/settings.tcl
+
+$(FIX_FLOW)/settings.tcl: $(wildcard flow/*.tcl) $(FIX_FLOW_PATCHES)
+	rm -rf $(FIX_FLOW)
+	mkdir -p $(FIX_FLOW)
+	cp flow/*.tcl $(FIX_FLOW)/
+	for patch in $(FIX_FLOW_PATCHES); do patch -p1 -s -d $(FIX_FLOW) < $$patch || exit 1; done
+
+$(filter-out $(FIX_FLOW)/settings.tcl,$(addprefix $(FIX_FLOW)/,$(notdir $(wildcard flow/*.tcl)))): $(FIX_FLOW)/settings.tcl ;
+
+$(FIX_WIDE_FLOW)/settings.tcl: $(wildcard flow/*.tcl) $(WIDE_FLOW_PATCHES) $(SPARE_FLOW_PATCHES) $(FIX_WIDE_FLOW_PATCHES)
+	rm -rf $(FIX_WIDE_FLOW)
+	mkdir -p $(FIX_WIDE_FLOW)
+	cp flow/*.tcl $(FIX_WIDE_FLOW)/
+	for patch in $(WIDE_FLOW_PATCHES) $(SPARE_FLOW_PATCHES) $(FIX_WIDE_FLOW_PATCHES); do patch -p1 -s -d $(FIX_WIDE_FLOW) < $$patch || exit 1; done
+
+$(filter-out $(FIX_WIDE_FLOW)/settings.tcl,$(addprefix $(FIX_WIDE_FLOW)/,$(notdir $(wildcard flow/*.tcl)))): $(FIX_WIDE_FLOW)/settings.tcl ;
+
+$(FIX_SRC)/design.json: design.json $(RELEASED_RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) $(FIX_PATCHES) scripts/eco_design.py
+	rm -rf $(FIX_SRC)
+	mkdir -p $(FIX_SRC)
+	cp -r rtl tb design.json $(FIX_SRC)/
+	for patch in $(ECO_PATCHES) $(FIX_PATCHES); do patch -p1 -s -d $(FIX_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(FIX_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(FIX_SRC))
+
+$(patsubst $(CURDIR)/%,$(FIX_SRC)/%,$(RELEASED_RTL_FILES)): $(FIX_SRC)/design.json ;
+
+$(FIX_WIDE_SRC)/design.json: design.json $(RELEASED_RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) $(WIDE_PATCHES) $(FIX_PATCHES) scripts/eco_design.py
+	rm -rf $(FIX_WIDE_SRC)
+	mkdir -p $(FIX_WIDE_SRC)
+	cp -r rtl tb design.json $(FIX_WIDE_SRC)/
+	for patch in $(ECO_PATCHES) $(WIDE_PATCHES) $(FIX_PATCHES); do patch -p1 -s -d $(FIX_WIDE_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(FIX_WIDE_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(FIX_WIDE_SRC))
+
+$(patsubst $(CURDIR)/%,$(FIX_WIDE_SRC)/%,$(RELEASED_RTL_FILES)): $(FIX_WIDE_SRC)/design.json ;
+
 # tool commands and rules
 include tools/flow.mk
 
@@ -271,7 +340,7 @@ check: $(BUILD_DIR)/4_place.def
 	fi
 	@grep "^FAIL  pins on their planned edges" $(BUILD_DIR)/misplaced_pin/check.log \
 	  || { echo "check: the floorplan check failed the moved pin for another reason"; tail -5 $(BUILD_DIR)/misplaced_pin/check.log; exit 1; }
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 	@echo "check: spare groups of the placement"
 	@DEF=$(BUILD_DIR)/4_place.def FLOORPLAN_DEF=$(BUILD_DIR)/2_floorplan.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -python -exit tests/check_spares.py > $(BUILD_DIR)/spares_placed.log 2>&1; \
@@ -310,24 +379,34 @@ spares: $(BUILD_DIR)/final/$(DESIGN_TOP).def tests/check_spares.py tests/cases/d
 	@rm -f $(SPARES_DIR)/disturbed.def
 	@echo "spares: PASS"
 
-# The frame of the tape-out base against release 2.0: die, core rows, pins,
-# SRAM places, power grid, the abstracts' size and pins, and the feed points
-# of the two configurations. A copy with one pin and one feed point moved
-# must fail exactly those two.
+# The frame of a level laid out again in a released frame, against that
+# release (2.0 for 2.1 and 2.2, 1.0 for 1.2): die, core rows, pins, SRAM
+# places, power grid, the abstracts' size and pins, and the feed points of
+# the two configurations. A copy with one pin and one feed point moved must
+# fail exactly those two.
 FRAME_DIR = $(CHECK_DIR)/frame
-FRAME_REFERENCE := $(WIDE_DIR)/final/$(DESIGN_TOP).def
+ifeq ($(RELEASE),1.2)
+FRAME_RELEASE := 1.0
+FRAME_BUILD := $(RELEASED_DIR)
+FRAME_CONFIG := signoff/impu.toml
+else
+FRAME_RELEASE := 2.0
+FRAME_BUILD := $(WIDE_DIR)
+FRAME_CONFIG := signoff/impu32.toml
+endif
+FRAME_REFERENCE := $(FRAME_BUILD)/final/$(DESIGN_TOP).def
 
 frame: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(HANDOFF_DIR)/$(DESIGN_TOP).lef tests/check_frame.py tests/cases/shifted_frame.py
-	$(MAKE) RELEASE=2.0 $(WIDE_DIR)/final/$(DESIGN_TOP).def $(WIDE_DIR)/handoff/$(DESIGN_TOP).lef
+	$(MAKE) RELEASE=$(FRAME_RELEASE) $(FRAME_REFERENCE) $(FRAME_BUILD)/handoff/$(DESIGN_TOP).lef
 	@rm -rf $(FRAME_DIR)
 	@mkdir -p $(FRAME_DIR)
 	python3 tests/check_frame.py $(FRAME_REFERENCE) $(BUILD_DIR)/final/$(DESIGN_TOP).def \
-	  --lef $(WIDE_DIR)/handoff/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
-	  --config signoff/impu32.toml $(SIGNOFF_CONFIG)
+	  --lef $(FRAME_BUILD)/handoff/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	  --config $(FRAME_CONFIG) $(SIGNOFF_CONFIG)
 	python3 tests/cases/shifted_frame.py $(BUILD_DIR)/final/$(DESIGN_TOP).def $(SIGNOFF_CONFIG) \
 	  $(FRAME_DIR)/shifted.def $(FRAME_DIR)/shifted.toml
 	@if python3 tests/check_frame.py $(FRAME_REFERENCE) $(FRAME_DIR)/shifted.def \
-	    --config signoff/impu32.toml $(FRAME_DIR)/shifted.toml > $(FRAME_DIR)/shifted.log; then \
+	    --config $(FRAME_CONFIG) $(FRAME_DIR)/shifted.toml > $(FRAME_DIR)/shifted.log; then \
 	  echo "frame: the check passed a layout with a moved pin and feed point"; exit 1; \
 	fi
 	@test $$(grep -c "^FAIL " $(FRAME_DIR)/shifted.log) -eq 2 \
@@ -351,6 +430,10 @@ ifeq ($(RELEASE),2.0)
 PICTURE := runs/impu32_units.png
 else ifeq ($(RELEASE),2.1)
 PICTURE := runs/impu32_spare_units.png
+else ifeq ($(RELEASE),2.2)
+PICTURE := runs/impu32_eco1_units.png
+else ifeq ($(RELEASE),1.2)
+PICTURE := runs/impu_eco2_units.png
 else
 PICTURE := runs/impu_units.png
 endif
@@ -421,17 +504,17 @@ released-hashes: final
 	@rm -rf $(BUILD_DIR)/drifted
 	@echo "released-hashes: release $(RELEASE) rebuilds as released, and a drifted copy fails"
 
-# Sign-off rebuilds the four levels and runs every check on each. The
-# layouts are built one after another at NUM_THREADS, because a layout repeats
-# exactly only at a fixed thread count. Then the checks and whole sign-off run
-# of 1.0 followed by those of 1.1 go side by side with those of 2.0 followed
-# by the project checks of 2.1, each level in its own build and sign-off
-# folders. The whole sign-off run of 2.1 comes last, alone: a sign-off run of a
-# 32-lane level rose to 29 GB alone and one of 1.1 to 32 GB, and in the first
-# release run of 2.1 the 2.1 sign-off beside that of 1.1 took the machine to
-# 45.8 GB of 47 and was stopped for memory. The two chains log to
-# build/signoff_released.log and build/signoff_wide.log, the last run to
-# build/signoff_spare.log.
+# Sign-off rebuilds every layout at NUM_THREADS, one after another, because a
+# layout repeats exactly only at a fixed thread count, and holds 1.0, 2.0 and
+# 2.1 to their released hashes. The frames of 1.0 and 2.0 are those of 1.2
+# and 2.2. It then signs off the two current levels. The checks and whole
+# sign-off run of 1.2 go side by side with the project checks of 2.2, and the
+# whole sign-off run of 2.2 comes last, alone: a 32-lane sign-off run rose to
+# 29 GB alone and an 8-lane one to 32 GB, and two whole runs side by side
+# took the machine to 45.8 GB of 47. The chains log to build/signoff_eco2.log,
+# build/signoff_wide.log and build/signoff_wide_run.log. Release 1.1 is an ECO
+# on the 1.0 database that 1.2 does not need, so make signoff leaves it out
+# (make RELEASE=1.1 final released-hashes rebuilds it).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-lanes \
@@ -439,37 +522,45 @@ RELEASE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-ran
 WIDE_CHECKS := targets landing bump-sources scan-shift reset-xcheck bench-random-start bench-protocol-bad \
   equivalence equivalence-planted lane-count latency-phases secded handoff
 SPARE_CHECKS := $(WIDE_CHECKS) spares frame
+SIGNOFF_LOG = grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(1); \
+  test $$status -eq 0 || { tail -30 $(1); exit 1; }
 ifeq ($(RELEASE),1.0)
-.PHONY: signoff-level signoff-released signoff-wide signoff-spare
+.PHONY: signoff-level signoff-eco2 signoff-wide signoff-wide-run
 
 signoff:
-	$(MAKE) eco-source wide-source spare-source
+	$(MAKE) eco-source wide-source spare-source fix-source
 	$(MAKE) final
-	$(MAKE) RELEASE=1.1 final
 	$(MAKE) RELEASE=2.0 final
 	$(MAKE) RELEASE=2.1 final
-	$(MAKE) -j 2 signoff-released signoff-wide
-	$(MAKE) signoff-spare
+	$(MAKE) RELEASE=1.2 final
+	$(MAKE) RELEASE=2.2 final
+	$(MAKE) released-hashes
+	$(MAKE) RELEASE=2.0 released-hashes
+	$(MAKE) RELEASE=2.1 released-hashes
+	$(MAKE) -j 2 signoff-eco2 signoff-wide
+	$(MAKE) signoff-wide-run
 
-signoff-released:
-	@echo "signoff: releases 1.0 and 1.1, log in $(BUILD_ROOT)/signoff_released.log"
-	@{ $(MAKE) signoff-level && $(MAKE) RELEASE=1.1 signoff-level; } > $(BUILD_ROOT)/signoff_released.log 2>&1; \
-	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_released.log; \
-	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_released.log; exit 1; }
+signoff-eco2:
+	@echo "signoff: release 1.2, log in $(BUILD_ROOT)/signoff_eco2.log"
+	@$(MAKE) RELEASE=1.2 signoff-level > $(BUILD_ROOT)/signoff_eco2.log 2>&1; \
+	  status=$$?; $(call SIGNOFF_LOG,$(BUILD_ROOT)/signoff_eco2.log)
 
 signoff-wide:
-	@echo "signoff: release 2.0 and the project checks of 2.1, log in $(BUILD_ROOT)/signoff_wide.log"
-	@{ $(MAKE) RELEASE=2.0 signoff-level && $(MAKE) RELEASE=2.1 signoff-checks; } > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
-	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_wide.log; \
-	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_wide.log; exit 1; }
+	@echo "signoff: the project checks of release 2.2, log in $(BUILD_ROOT)/signoff_wide.log"
+	@$(MAKE) RELEASE=2.2 signoff-checks > $(BUILD_ROOT)/signoff_wide.log 2>&1; \
+	  status=$$?; $(call SIGNOFF_LOG,$(BUILD_ROOT)/signoff_wide.log)
 
-signoff-spare:
-	@echo "signoff: release 2.1, log in $(BUILD_ROOT)/signoff_spare.log"
-	@$(MAKE) RELEASE=2.1 signoff-run > $(BUILD_ROOT)/signoff_spare.log 2>&1; \
-	  status=$$?; grep -h "^SIGNOFF \|: PASS\|: proved\|rebuilds as released\|FAIL" $(BUILD_ROOT)/signoff_spare.log; \
-	  test $$status -eq 0 || { tail -30 $(BUILD_ROOT)/signoff_spare.log; exit 1; }
+signoff-wide-run:
+	@echo "signoff: release 2.2, log in $(BUILD_ROOT)/signoff_wide_run.log"
+	@$(MAKE) RELEASE=2.2 signoff-run > $(BUILD_ROOT)/signoff_wide_run.log 2>&1; \
+	  status=$$?; $(call SIGNOFF_LOG,$(BUILD_ROOT)/signoff_wide_run.log)
 
 signoff-level: final released-hashes check $(RELEASE_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+else ifeq ($(RELEASE),1.2)
+signoff: signoff-level
+
+signoff-level: final released-hashes check $(RELEASE_CHECKS) frame
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 else ifeq ($(RELEASE),1.1)
 signoff: signoff-level
@@ -534,49 +625,44 @@ latency-phases: latency-phases-run
 	@echo "latency-phases: PASS"
 
 # checks of every landing
-# The function checks of the three 1.0, 1.1 and 2.0 levels run side by side
-# with the flows; release 2.1 has the 2.0 sources, so their function checks
-# serve it too. The 32-lane flow of release 2.0 runs to GDS with its checks,
-# equivalence, early sign-off and hand-off views. The flow of the tape-out
-# base, release 2.1, then runs to GDS with its floorplan and spare checks,
-# its frame against 2.0, scan shift, equivalence and hand-off views, and
-# releases 1.0 and 1.1 are rebuilt to their final layouts, 1.1 with the
-# planted case of its register compare (a list with a register left out must
-# fail the proof that the list is complete). All are held to the released
-# hashes.
+# The function checks of the two current levels run side by side with the
+# flows. The flow of the 32-lane tape-out base, release 2.2, runs to GDS
+# with its early sign-off, floorplan, spare and frame checks, scan shift,
+# equivalence and hand-off views, and so does the flow of the 8-lane
+# release 1.2. Releases 2.0 and 1.0, whose frames these keep, are rebuilt on
+# the way and held to their released hashes with 1.2 and 2.2.
 CI_OUT := $(BUILD_ROOT)/signoff
-CI_PARTS := ci-function-impu ci-function-impu-eco1 ci-function-impu32 ci-flow
+CI_PARTS := ci-function-impu-eco2 ci-function-impu32-eco1 ci-flow
 
 .PHONY: ci $(CI_PARTS)
 
-ci-function-impu:
-	signoff run signoff/impu.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_function
-
-ci-function-impu-eco1:
-	signoff run signoff/impu_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_eco1_function
+ci-function-impu-eco2:
+	signoff run signoff/impu_eco2.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_eco2_function
 
 # The 32-lane function checks are the longest part, and the other parts end
 # within about 15 minutes, so this one gets eight jobs.
-ci-function-impu32:
-	signoff run signoff/impu32.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_impu32_function
+ci-function-impu32-eco1:
+	signoff run signoff/impu32_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_impu32_eco1_function
 
 ci-flow:
-	$(MAKE) RELEASE=2.0 place
-	signoff run signoff/impu32.toml --early $(WIDE_DIR)/4_place.def -j 4 --out $(CI_OUT)/ci_impu32_early
-	$(MAKE) RELEASE=2.0 check final
-	$(MAKE) RELEASE=2.0 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start \
+	$(MAKE) RELEASE=2.2 place
+	signoff run signoff/impu32_eco1.toml --early $(FIX_WIDE_DIR)/4_place.def -j 4 --out $(CI_OUT)/ci_impu32_eco1_early
+	$(MAKE) RELEASE=2.2 check final
+	$(MAKE) RELEASE=2.2 targets landing lane-count latency-phases scan-shift reset-xcheck bench-random-start \
 	  bench-protocol-bad secded
-	$(MAKE) RELEASE=2.0 equivalence equivalence-planted released-hashes handoff
-	$(MAKE) RELEASE=2.1 check final
-	$(MAKE) RELEASE=2.1 spares handoff frame targets landing bump-sources scan-shift equivalence released-hashes
+	$(MAKE) RELEASE=2.2 spares equivalence equivalence-planted handoff frame bump-sources released-hashes
+	$(MAKE) RELEASE=2.0 released-hashes
+	$(MAKE) RELEASE=1.2 place
+	signoff run signoff/impu_eco2.toml --early $(FIX_DIR)/4_place.def -j 4 --out $(CI_OUT)/ci_impu_eco2_early
+	$(MAKE) RELEASE=1.2 check final
+	$(MAKE) RELEASE=1.2 targets landing bump-sources scan-shift bench-lanes equivalence handoff frame released-hashes
 	$(MAKE) released-hashes
-	$(MAKE) RELEASE=1.1 released-hashes compare-planted
 
 ci:
-	$(MAKE) eco-source wide-source spare-source
+	$(MAKE) fix-source
 	$(MAKE) -j 4 --output-sync=target $(CI_PARTS)
 
 clean:
-	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(WIDE_DIR) $(SPARE_DIR) $(PLATFORM_DIR)
+	rm -rf $(RELEASED_DIR) $(ECO_DIR) $(WIDE_DIR) $(SPARE_DIR) $(FIX_DIR) $(FIX_WIDE_DIR) $(PLATFORM_DIR)
 
 FORCE:

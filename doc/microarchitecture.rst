@@ -24,15 +24,16 @@ The ingress registers the pins (cycle 0) and ignores transfers while ``core_acti
 it decodes the header and computes the first and last page and the range fault, and it encodes the
 beat's eight (72,64) check bytes. Its outputs are registered.
 
-* ``descriptor_*``: one pulse per TLP in arrival order, with class, header, beat count (0 to 64),
-  ``descriptor_checked`` (0 for completions) and ``descriptor_sequence``, an 8-bit arrival number.
-  For a TLP with data the pulse is in the same cycle as its first ``beat_valid``.
+* ``descriptor_*``: one pulse per TLP in arrival order, with class, header, beat count (0 to 64)
+  and ``descriptor_checked`` (0 for completions). For a TLP with data the pulse is in the same cycle
+  as its first ``beat_valid``.
 * ``beat_*``: one pulse per beat, with class and the 576 stored bits (data 511:0, check 575:512,
   check byte *k* covering data bits 64*k*+63 to 64*k*). Beats of a class are in arrival order.
 * ``lookup_*``: one pulse per checked TLP, in arrival order, with class, requester ID, page pair,
   access (``lookup_read``, ``lookup_write``, both for AtomicOps), ``lookup_range_fault`` and
   ``lookup_unsupported``.
-* ``arrival_sequence``: the number that the next TLP will get.
+* ``arrival_count[c]``: the TLPs of class *c* that have arrived, modulo 64. In the cycle of a
+  descriptor pulse it counts the TLPs of the other classes that arrived before that one.
 * ``free_header[c]`` (pulse) and ``free_beats[c]`` (count this cycle) from the delivery, which the
   ingress turns into credit pulses, one per class and channel per cycle, from per-class counters.
 
@@ -68,9 +69,9 @@ ring of beat slots per class in the buffer (posted 256 slots in rows 0 to 127, n
 128 to 159, completion 192 in rows 160 to 255). Slot *s* of a class lies in row base + *s*/2 and in
 bank *s* mod 2. A verdict applies to the oldest descriptor of its class still waiting for one, and
 unchecked descriptors pass at once. The egress, its prefetch and the ordering rules are in *IMPU
-specification*, Buffer banks and class queues, and in Ordering. ``oldest_valid`` and
-``oldest_sequence`` give the arrival number of the oldest TLP still in the block, for the sync
-register. A poisoned beat gives one ``egress_record_valid`` pulse.
+specification*, Buffer banks and class queues, and in Ordering. ``departure_count[c]`` counts the
+TLPs of class *c* that have left or been dropped, modulo 64, for the sync register. A poisoned beat
+gives one ``egress_record_valid`` pulse.
 
 Fault log and configuration
 ---------------------------

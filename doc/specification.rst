@@ -326,9 +326,21 @@ passes it, while the rule before 39f8a06 fails that check (``make model``, commi
 workload run its latency is at most 17 cycles at every lane count.
 
 A blocked TLP frees its beat slots only once all its beats are written, because a late beat would
-otherwise land in a slot already given to the next TLP. The arrival number that orders non-posted
-requests and completions behind posted writes needs a range of more than twice the TLPs that the
-block holds, so 8 bits serve the 80 descriptors.
+otherwise land in a slot already given to the next TLP.
+
+Posted writes may pass a non-posted request or a completion that waits for tx credits, and any
+number of them may do so, so the age of the oldest TLP in the block has no bound and no arrival
+number of fixed width can order the class heads. The block counts each class's arrivals and its
+pops instead, and the header credits hold a class to 32 TLPs in the block (16 completions). A posted
+entry keeps the non-posted and completion arrival counts at its push. Neither class passes a posted
+TLP, so while the entry waits those classes pop only TLPs that arrived before it, and the posted
+head is older than the non-posted head exactly when the non-posted pops equal its count (and alike
+for completions). The gap is at most the class's depth, so 6 bits (5 for completions) are enough.
+Non-posted requests and completions may pass each other without bound, so a completion entry keeps
+the non-posted arrival count and a flag that is set once the non-posted pops reach it and then stays
+set. For example, when 400 posted writes arrive behind a waiting read, each of them keeps a
+non-posted count one above the read's place in its queue, so the pops stay short of that count while
+the read waits, and every one of those writes ranks as younger than the read.
 
 The rows are split into class queues, and the initial credits follow from their sizes (one data
 credit per beat slot, one header credit per descriptor entry). The descriptor FIFOs are flops, sized
@@ -359,14 +371,17 @@ Ordering
 --------
 
 Ordering follows PCIe, and the rules that the bench checks are in *IMPU interface*, Ordering. Within a
-class, TLPs leave in arrival order. A non-posted request or completion carries the count of posted
-TLPs ahead of it and never leaves before those have left or been dropped. A posted TLP may pass
-non-posted and completion TLPs stalled on tx credits. Among the heads whose credits are present,
-egress picks the oldest.
+class, TLPs leave in arrival order. A non-posted request or completion never leaves while the posted
+head is older than it (by the counts above), or while the egress engine still sends a posted TLP. A posted TLP may pass non-posted and completion TLPs stalled on tx
+credits. Among the heads whose credits are present, egress picks the oldest.
 
 A table change applies to lookups that start after its B response. Requests checked earlier may still
 be queued, so the ``SYNC`` register reports when every request checked before it was written has
 left or been dropped. Software must wait for it before it gives revoked pages to another device.
+A sync takes the three arrival counts when it starts and waits until the departures of each class
+reach its count. A TLP departs at its pick, or with its last beat when it is sent over several
+cycles. The wait therefore holds however many posted writes pass a held TLP, and it never waits for
+a TLP that arrives after the counts were taken.
 
 Blocked requests and egress syndrome errors can each raise a fault record in the same cycle, and a
 refused commit can add a third. Records enter a four-entry queue ahead of the log SRAM, AXI reads
