@@ -15,7 +15,7 @@ NUM_THREADS ?= 8
 # Releases 1.2 (level impu-eco2) and 2.2 (level impu32-eco1) take the
 # patches of eco/port_faults on the 1.1 and 2.0 sources, and are laid out
 # afresh with copies of the 1.0 and the 2.1 layout scripts that keep the
-# released outlines (flow/impu_eco2, flow/impu32_eco1).
+# outline and pins of 1.0 and 2.0 (flow/impu_eco2, flow/impu32_eco1).
 RELEASE ?= 1.0
 BUILD_ROOT := $(CURDIR)/build
 RELEASED_DIR := $(BUILD_ROOT)/$(DESIGN_TOP)
@@ -63,6 +63,22 @@ SIGNOFF_CONFIG := signoff/impu32_eco1.toml
 FLOW_SCRIPTS := $(FIX_WIDE_FLOW)
 else
 $(error RELEASE is 1.0, 1.1, 1.2, 2.0, 2.1 or 2.2)
+endif
+
+# The released frame that 1.2 and 2.1 or 2.2 keep, and its floorplan, from
+# which 1.2 and 2.2 take their pins.
+ifeq ($(RELEASE),1.2)
+FRAME_RELEASE := 1.0
+FRAME_BUILD := $(RELEASED_DIR)
+FRAME_CONFIG := signoff/impu.toml
+FRAME_FLOORPLAN := $(RELEASED_DIR)/2_floorplan.def
+else
+FRAME_RELEASE := 2.0
+FRAME_BUILD := $(WIDE_DIR)
+FRAME_CONFIG := signoff/impu32.toml
+ifeq ($(RELEASE),2.2)
+FRAME_FLOORPLAN := $(WIDE_DIR)/2_floorplan.def
+endif
 endif
 PLATFORM_DIR := $(BUILD_ROOT)/platform
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -153,14 +169,22 @@ eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(BUILD_DIR)/final/$(DESIGN_TOP).gds
 
 ifneq ($(RELEASE),1.1)
-$(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(STAGE_COMMON) FORCE
+$(HASH_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN_TOP).v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(STAGE_COMMON) \
+  $(FRAME_FLOORPLAN) FORCE
 	$(hash_inputs)
+
+ifneq ($(FRAME_FLOORPLAN),)
+$(FRAME_FLOORPLAN): FORCE
+	$(MAKE) RELEASE=$(FRAME_RELEASE) $@
+endif
 
 $(HASH_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(STAGE_COMMON) FORCE
 	$(hash_inputs)
 
 ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 PLACE_SCRIPTS := $(FLOW_SCRIPTS)/spares.tcl
+endif
+ifneq ($(filter 1.2 2.1 2.2,$(RELEASE)),)
 ECO_SCRIPTS := $(FLOW_SCRIPTS)/clock_sinks.tcl
 endif
 
@@ -269,7 +293,8 @@ $(filter-out $(SPARE_FLOW)/settings.tcl,$(SPARE_FLOW_FILES)): $(SPARE_FLOW)/sett
 
 # The source copies of releases 1.2 and 2.2 are those of 1.1 and 2.0 with
 # the patches of eco/port_faults on top. Their layout scripts are the 1.0
-# and 2.1 copies with one patch each, which keeps the released outline.
+# and 2.1 copies with the patches that keep the released frame, and the 1.0
+# copy also runs the clock sink step of 2.1 after the ECO stage's rounds.
 FIX_PATCHES := $(sort $(wildcard eco/port_faults/*.patch))
 FIX_FLOW_PATCHES := $(sort $(wildcard flow/impu_eco2/*.patch))
 FIX_WIDE_FLOW_PATCHES := $(sort $(wildcard flow/impu32_eco1/*.patch))
@@ -385,15 +410,6 @@ spares: $(BUILD_DIR)/final/$(DESIGN_TOP).def tests/check_spares.py tests/cases/d
 # the two configurations. A copy with one pin and one feed point moved must
 # fail exactly those two.
 FRAME_DIR = $(CHECK_DIR)/frame
-ifeq ($(RELEASE),1.2)
-FRAME_RELEASE := 1.0
-FRAME_BUILD := $(RELEASED_DIR)
-FRAME_CONFIG := signoff/impu.toml
-else
-FRAME_RELEASE := 2.0
-FRAME_BUILD := $(WIDE_DIR)
-FRAME_CONFIG := signoff/impu32.toml
-endif
 FRAME_REFERENCE := $(FRAME_BUILD)/final/$(DESIGN_TOP).def
 
 frame: $(BUILD_DIR)/final/$(DESIGN_TOP).def $(HANDOFF_DIR)/$(DESIGN_TOP).lef tests/check_frame.py tests/cases/shifted_frame.py

@@ -548,8 +548,8 @@ Error injection
 0 is the stream table, 1 to 8 the region tables of groups 0 to 7, 9 to 16 the buffer data macros
 DB0 to DB7, 17 and 18 the check macros DC0 and DC1, and 19 the fault log. On that SRAM's next write
 bit ``bit`` of the word (modulo the word's width) is inverted, and with ``double`` set bit ``bit``+1
-(also modulo the width) as well. ``armed`` then clears, and the other fields keep their values. Writes done by the core reset's table clear are not injected. In the
-buffer, DB0 to DB3 hold data bits 127:0 to 511:384 of the first beat of a row and DB4 to DB7 of the
+(also modulo the width) as well. ``armed`` then clears, and the other fields keep their values.
+Writes done by the core reset's table clear are not injected. In the buffer, DB0 to DB3 hold data bits 127:0 to 511:384 of the first beat of a row and DB4 to DB7 of the
 second, and DC0 and DC1 hold the two beats' check bytes.
 
 Resets

@@ -70,7 +70,9 @@ ring of beat slots per class in the buffer (posted 256 slots in rows 0 to 127, n
 bank *s* mod 2. A verdict applies to the oldest descriptor of its class still waiting for one, and
 unchecked descriptors pass at once. The egress, its prefetch and the ordering rules are in *IMPU
 specification*, Buffer banks and class queues, and in Ordering. ``departure_count[c]`` counts the
-TLPs of class *c* that have left or been dropped, modulo 64, for the sync register. A poisoned beat
+TLPs of class *c*, modulo 64, at their pick when no beat is left to send or discard, and otherwise at
+the egress engine's last beat, sent or discarded. The sync register compares it with the arrival
+counts, and a departure comes 2 cycles before the TLP is at the ``tx_`` pins. A poisoned beat
 gives one ``egress_record_valid`` pulse.
 
 Fault log and configuration

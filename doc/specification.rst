@@ -372,15 +372,17 @@ Ordering
 
 Ordering follows PCIe, and the rules that the bench checks are in *IMPU interface*, Ordering. Within a
 class, TLPs leave in arrival order. A non-posted request or completion never leaves while the posted
-head is older than it (by the counts above), or while the egress engine still sends a posted TLP. A posted TLP may pass non-posted and completion TLPs stalled on tx
-credits. Among the heads whose credits are present, egress picks the oldest.
+head is older than it (by the counts above), or while the egress engine still sends a posted TLP. A
+posted TLP may pass non-posted and completion TLPs stalled on tx credits. Among the heads whose
+credits are present, egress picks the oldest.
 
 A table change applies to lookups that start after its B response. Requests checked earlier may still
 be queued, so the ``SYNC`` register reports when every request checked before it was written has
 left or been dropped. Software must wait for it before it gives revoked pages to another device.
 A sync takes the three arrival counts when it starts and waits until the departures of each class
-reach its count. A TLP departs at its pick, or with its last beat when it is sent over several
-cycles. The wait therefore holds however many posted writes pass a held TLP, and it never waits for
+reach its count. A TLP departs at its pick, or, when the egress engine takes it, with its last
+beat, sent or discarded (the beats of a blocked posted write or of an aborted request). The wait
+therefore holds however many posted writes pass a held TLP, and it never waits for
 a TLP that arrives after the counts were taken.
 
 Blocked requests and egress syndrome errors can each raise a fault record in the same cycle, and a

@@ -1,9 +1,10 @@
 Fault-log reads and the arrival order of waiting TLPs, RTL. A read of the fault log goes to the log in any cycle without a
 record write, so a full log that drops a record each cycle no longer holds the read off. The 8-bit arrival numbers are
 replaced, because posted writes can pass a waiting non-posted request or completion without bound: each class counts its
-arrivals and departures, the non-posted and completion queue entries keep a flag that every earlier TLP of each class they
-are ordered against has been popped, and the sync register waits for each class's departures to reach the arrival counts
-taken at the write. Applied after the release 1.1 patches, and for the 32-lane level after those of eco/impu32.
+arrivals and pops, a posted entry keeps the non-posted and completion arrival counts at its push, a completion entry keeps
+the non-posted count and a flag that every earlier non-posted request has been popped, and the sync register waits for each
+class's departures to reach the arrival counts taken at the write. Applied after the release 1.1 patches, and for the
+32-lane level after those of eco/impu32.
 
 diff -ruN a/rtl/impu.sv b/rtl/impu.sv
 --- a/rtl/impu.sv
@@ -92,7 +93,7 @@ diff -ruN a/rtl/impu_config.sv b/rtl/impu_config.sv
  
    // error injection and counting
    output logic [4:0]   inject_target,
-@@ -579,39 +578,36 @@
+@@ -579,39 +578,37 @@
    end
  
    // sync tracker
@@ -111,10 +112,11 @@ diff -ruN a/rtl/impu_config.sv b/rtl/impu_config.sv
 -  // those TLPs to show in the delivery's oldest number.
 +  // The arrival counts taken at the start cover every TLP that reached the
 +  // pins 4 cycles before the B response, with no cycle to spare. We take them
-+  // again until the cfg side has seen the acknowledge, which gives one cycle
-+  // of margin. A class is done once its departures reach its count. Each class
-+  // has at most 32 TLPs in the block, so its departures reach the count before
-+  // they could lap it, and later arrivals are never waited for.
++  // again until the cfg side has seen the acknowledge, which gives one cfg_clk
++  // cycle (two core cycles) of margin. A class is done once its departures
++  // reach its count. Each class has at most 32 TLPs in the block, so its
++  // departures reach the count before they could lap it, and later arrivals
++  // are never waited for.
 +  logic [2:0][5:0] sync_arrivals;
 +  logic [2:0]      sync_done;
 +
@@ -584,6 +586,17 @@ diff -ruN a/rtl/impu_delivery_queue.sv b/rtl/impu_delivery_queue.sv
 diff -ruN a/rtl/impu_fault_log.sv b/rtl/impu_fault_log.sv
 --- a/rtl/impu_fault_log.sv
 +++ b/rtl/impu_fault_log.sv
+@@ -1,8 +1,8 @@
+ // Fault log. Up to three records a cycle (lookup, refused commit, egress) enter
+ // a four-entry queue, and the queue head leaves every cycle. It is protected by
+ // SEC-DED(64,57) and written into the 128-record SRAM, or dropped and counted as
+-// lost when the log is full. Reads of the oldest record take the cycles in
+-// which the queue is empty and answer three cycles after they are issued.
++// lost when the log is full. Reads of the oldest record take any cycle without
++// a record write and answer three cycles after they are issued.
+ module impu_fault_log (
+   input  logic        clk,
+   input  logic        reset,
 @@ -110,7 +110,7 @@
    assign log_full = log_count[7];
    assign head_write = queue_pop && !log_full;
