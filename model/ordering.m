@@ -1,13 +1,30 @@
 -- Class queues, credits and PCIe ordering of the delivery unit, one rule per message
 
 const
-  SEQ_COUNT: 8;
   SLOTS: 4;
   EARLY_FREE: 0;
+  PASS_LIMIT: 0;
+
+  -- At 1 the heads are ordered and the sync ended by arrival numbers, as
+  -- before the counts. The sync compares the oldest number with the next one,
+  -- up to four apart, and numbers order only below half their range, so the
+  -- range is 16.
+  ARRIVAL_NUMBERS: 0;
+  SEQ_COUNT: 16;
+
+  -- Count ranges are twice the class depth, as 64 and 32 are in the RTL, so a
+  -- gap of up to the depth never aliases. Arrivals and departures follow the
+  -- deepest class.
+  NONPOSTED_RANGE: 2;
+  COMPLETION_RANGE: 2;
+  CLASS_RANGE: 4;
 
 type
   class_t: 0..2;
   seq_t: 0..SEQ_COUNT-1;
+  nonposted_t: 0..NONPOSTED_RANGE-1;
+  completion_t: 0..COMPLETION_RANGE-1;
+  count_t: 0..CLASS_RANGE-1;
   slot_t: 0..SLOTS-1;
   beats_t: 0..2;
   verdict_t: enum { WAITING, PASSED, BLOCKED };
@@ -16,7 +33,12 @@ type
     beats: beats_t;
     written: beats_t;
     verdict: verdict_t;
+    nonposted_count: nonposted_t;
+    completion_count: completion_t;
+    first: boolean;
     posted_ahead: 0..2;
+    nonposted_ahead: 0..1;
+    before_sync: boolean;
   end;
   owner_t: record
     class: class_t;
@@ -46,12 +68,23 @@ var
   lookup: array [0..3] of class_t;
   lookup_count: 0..4;
   arrival: seq_t;
+  arrivals: array [class_t] of count_t;
   ingress_left: beats_t;
   ingress_class: class_t;
   tx_header_credits: array [class_t] of 0..1;
   tx_data_credits: array [class_t] of 0..2;
   egress_busy: boolean;
   egress_class: class_t;
+  nonposted_pops: nonposted_t;
+  completion_pops: completion_t;
+  departures: array [class_t] of count_t;
+  passes: 0..PASS_LIMIT;
+
+  -- sync register
+  sync_pending: boolean;
+  sync_sequence: seq_t;
+  sync_arrivals: array [class_t] of count_t;
+  sync_done: array [class_t] of boolean;
 
   -- bridge
   bridge_active: boolean;
@@ -96,6 +129,41 @@ end;
 function older(a: seq_t; b: seq_t): boolean;
 begin
   return ((b + SEQ_COUNT - a) % SEQ_COUNT) >= 1 & ((b + SEQ_COUNT - a) % SEQ_COUNT) < SEQ_COUNT / 2;
+end;
+
+-- arrival order of the class heads, both present
+function posted_before(class: class_t): boolean;
+begin
+  if ARRIVAL_NUMBERS = 1 then
+    return older(fifo[0][0].sequence, fifo[class][0].sequence);
+  end;
+  if class = 1 then
+    return fifo[0][0].nonposted_count = nonposted_pops;
+  end;
+  return fifo[0][0].completion_count = completion_pops;
+end;
+
+function nonposted_before_completion(): boolean;
+begin
+  if ARRIVAL_NUMBERS = 1 then
+    return older(fifo[1][0].sequence, fifo[2][0].sequence);
+  end;
+  return !fifo[2][0].first;
+end;
+
+function head_before(first: class_t; second: class_t): boolean;
+begin
+  if first = 0 then return posted_before(second); end;
+  if second = 0 then return !posted_before(first); end;
+  if first = 1 then return nonposted_before_completion(); end;
+  return !nonposted_before_completion();
+end;
+
+-- the number that a new TLP of the class gets, which also tells its beats apart
+function tlp_number(class: class_t): seq_t;
+begin
+  if ARRIVAL_NUMBERS = 1 then return arrival; end;
+  return arrivals[class];
 end;
 
 -- credits go back to the controller while it holds credits
@@ -146,23 +214,188 @@ begin
   return_data_credit(class);
 end;
 
-procedure pop_descriptor(class: class_t);
+-- An empty class starts its counts again from 0, which keeps the state space
+-- small. Every count of it kept in another entry then equals its pops, since
+-- nothing of the class arrived after that entry, so those restart as well.
+procedure restart_class(class: class_t);
 begin
+  if sync_pending then
+    assert "sync still waits for a class that has emptied" sync_done[class];
+  end;
+  arrivals[class] := 0;
+  departures[class] := 0;
+  if class = 1 then
+    for i: 0..1 do
+      if i < fifo_count[0] then
+        assert "posted entry keeps a non-posted count beside the pops"
+          fifo[0][i].nonposted_count = nonposted_pops;
+        fifo[0][i].nonposted_count := 0;
+      end;
+      if i < fifo_count[2] then
+        assert "completion entry behind a popped request not first" fifo[2][i].first;
+        fifo[2][i].nonposted_count := 0;
+      end;
+    end;
+    nonposted_pops := 0;
+  end;
+  if class = 2 then
+    for i: 0..1 do
+      if i < fifo_count[0] then
+        assert "posted entry keeps a completion count beside the pops"
+          fifo[0][i].completion_count = completion_pops;
+        fifo[0][i].completion_count := 0;
+      end;
+    end;
+    completion_pops := 0;
+  end;
+end;
+
+procedure pop_descriptor(class: class_t);
+var passing: boolean; sent: boolean;
+begin
+  sent := fifo[class][0].verdict = PASSED;
   return_header_credit(class);
   if fifo_count[class] = 2 then
     fifo[class][0] := fifo[class][1];
   end;
   fifo_count[class] := fifo_count[class] - 1;
   undefine fifo[class][fifo_count[class]];
+
+  -- ghost counts of earlier TLPs, and the passes of a held TLP
+  passing := false;
   if class = 0 then
     for c: 1..2 do
       for i: 0..1 do
         if i < fifo_count[c] then
           if fifo[c][i].posted_ahead > 0 then
             fifo[c][i].posted_ahead := fifo[c][i].posted_ahead - 1;
+          else
+            passing := true;
           end;
         end;
       end;
+    end;
+  end;
+  if PASS_LIMIT > 0 then
+    if !passing then
+      passes := 0;
+    elsif sent then
+      assert "posted TLPs pass a held TLP more often than the limit" passes < PASS_LIMIT;
+      passes := passes + 1;
+    end;
+  end;
+  if class = 1 then
+    for i: 0..1 do
+      if i < fifo_count[2] then
+        if fifo[2][i].nonposted_ahead > 0 then
+          fifo[2][i].nonposted_ahead := fifo[2][i].nonposted_ahead - 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- pops and departures
+  if ARRIVAL_NUMBERS = 0 then
+    departures[class] := (departures[class] + 1) % CLASS_RANGE;
+    if sync_pending then
+      if !sync_done[class] & departures[class] = sync_arrivals[class] then
+        sync_done[class] := true;
+        undefine sync_arrivals[class];
+      end;
+    end;
+    if class = 1 then
+      nonposted_pops := (nonposted_pops + 1) % NONPOSTED_RANGE;
+      for i: 0..1 do
+        if i < fifo_count[2] then
+          if fifo[2][i].nonposted_count = nonposted_pops then
+            fifo[2][i].first := true;
+          end;
+        end;
+      end;
+    end;
+    if class = 2 then
+      completion_pops := (completion_pops + 1) % COMPLETION_RANGE;
+    end;
+    if fifo_count[class] = 0 then
+      restart_class(class);
+    end;
+  end;
+end;
+
+function block_empty(): boolean;
+begin
+  return fifo_count[0] + fifo_count[1] + fifo_count[2] = 0;
+end;
+
+-- a TLP that was in the block when the sync started
+function earlier_in_block(): boolean;
+begin
+  for c: class_t do
+    for i: 0..1 do
+      if i < fifo_count[c] then
+        if fifo[c][i].before_sync then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The arrival numbers' sync waited while the oldest number in the block was
+-- older than the one taken at the start. The candidates are the class heads
+-- and the engine's TLP, ranked pairwise and the last unbeaten one taken.
+function oldest_before_sync(): boolean;
+var valid: array [0..3] of boolean; number: array [0..3] of seq_t; oldest: seq_t;
+  unbeaten: boolean;
+begin
+  for c: class_t do
+    valid[c] := fifo_count[c] > 0;
+    if valid[c] then number[c] := fifo[c][0].sequence; end;
+  end;
+  valid[3] := egress_busy;
+  if egress_busy then
+    number[3] := fifo[0][0].sequence;
+    valid[0] := fifo_count[0] = 2;
+    if valid[0] then number[0] := fifo[0][1].sequence; end;
+  end;
+
+  oldest := 0;
+  for first: 0..3 do
+    if valid[first] then
+      unbeaten := true;
+      for second: 0..3 do
+        if second != first & valid[second] then
+          if older(number[second], number[first]) then unbeaten := false; end;
+        end;
+      end;
+      if unbeaten then oldest := number[first]; end;
+    end;
+  end;
+  return (valid[0] | valid[1] | valid[2] | valid[3]) & older(oldest, sync_sequence);
+end;
+
+function sync_complete(): boolean;
+begin
+  if ARRIVAL_NUMBERS = 1 then
+    return !oldest_before_sync();
+  end;
+  return sync_done[0] & sync_done[1] & sync_done[2];
+end;
+
+procedure idle_sync();
+begin
+  sync_pending := false;
+  undefine sync_sequence;
+  undefine sync_arrivals;
+  undefine sync_done;
+end;
+
+-- the sync ends as soon as its condition holds
+procedure update_sync();
+begin
+  if sync_pending then
+    if sync_complete() then
+      assert "sync ends with an earlier TLP in the block" !earlier_in_block();
+      idle_sync();
     end;
   end;
 end;
@@ -180,11 +413,19 @@ begin
     tx_data_credits[c] := 0;
   end;
   lookup_count := 0;
-  arrival := 0;
   ingress_left := 0;
   undefine ingress_class;
   egress_busy := false;
   undefine egress_class;
+  arrival := 0;
+  for c: class_t do
+    arrivals[c] := 0;
+    departures[c] := 0;
+  end;
+  nonposted_pops := 0;
+  completion_pops := 0;
+  passes := 0;
+  idle_sync();
 end;
 
 procedure idle_controller();
@@ -275,6 +516,7 @@ ruleset class: class_t; beats: beats_t do
     & (class = 1 -> beats = 0)
     & (class = 2 -> beats <= 1)
   ==>
+  var index: 0..1;
   begin
     controller_header_credits[class] := controller_header_credits[class] - 1;
     controller_data_credits[class] := controller_data_credits[class] - beats;
@@ -285,35 +527,64 @@ ruleset class: class_t; beats: beats_t do
       controller_beat := 1;
     end;
     if rx_active then
-      if fifo_count[0] + fifo_count[1] + fifo_count[2] = 0 then
+      if ARRIVAL_NUMBERS = 1 & block_empty() then
         arrival := 0;
       end;
       assert "header without a free descriptor" fifo_count[class] < header_limit(class);
       assert "header inside a TLP" ingress_left = 0 | beats = 0;
-      fifo[class][fifo_count[class]].sequence := arrival;
-      fifo[class][fifo_count[class]].beats := beats;
-      fifo[class][fifo_count[class]].written := 0;
-      fifo[class][fifo_count[class]].posted_ahead := 0;
-      if class != 0 then
-        fifo[class][fifo_count[class]].posted_ahead := fifo_count[0];
-      end;
+
+      index := fifo_count[class];
+      fifo[class][index].sequence := tlp_number(class);
+      fifo[class][index].beats := beats;
+      fifo[class][index].written := 0;
+      fifo[class][index].before_sync := false;
       if class = 2 then
-        fifo[class][fifo_count[class]].verdict := PASSED;
+        fifo[class][index].verdict := PASSED;
       else
-        fifo[class][fifo_count[class]].verdict := WAITING;
+        fifo[class][index].verdict := WAITING;
         lookup[lookup_count] := class;
         lookup_count := lookup_count + 1;
       end;
+
+      -- arrival counts of the classes it is ordered against
+      fifo[class][index].nonposted_count := 0;
+      fifo[class][index].completion_count := 0;
+      fifo[class][index].first := false;
+      if ARRIVAL_NUMBERS = 0 & class != 1 then
+        fifo[class][index].nonposted_count := arrivals[1] % NONPOSTED_RANGE;
+      end;
+      if ARRIVAL_NUMBERS = 0 & class = 0 then
+        fifo[class][index].completion_count := arrivals[2] % COMPLETION_RANGE;
+      end;
+      if ARRIVAL_NUMBERS = 0 & class = 2 then
+        fifo[class][index].first := fifo[class][index].nonposted_count = nonposted_pops;
+      end;
+
+      -- ghost counts of earlier TLPs
+      fifo[class][index].posted_ahead := 0;
+      fifo[class][index].nonposted_ahead := 0;
+      if class != 0 then
+        fifo[class][index].posted_ahead := fifo_count[0];
+      end;
+      if class = 2 then
+        fifo[class][index].nonposted_ahead := fifo_count[1];
+      end;
+
       fifo_count[class] := fifo_count[class] + 1;
       if beats > 1 then
-        controller_sequence := arrival;
+        controller_sequence := fifo[class][index].sequence;
       end;
-      arrival := (arrival + 1) % SEQ_COUNT;
+      if ARRIVAL_NUMBERS = 1 then
+        arrival := (arrival + 1) % SEQ_COUNT;
+      else
+        arrivals[class] := (arrivals[class] + 1) % CLASS_RANGE;
+      end;
       if beats > 0 then
         ingress_left := beats;
         ingress_class := class;
-        write_beat(class, fifo[class][fifo_count[class] - 1].sequence, 0);
+        write_beat(class, fifo[class][index].sequence, 0);
       end;
+      update_sync();
     end;
   end;
 end;
@@ -366,16 +637,35 @@ ruleset pass: boolean do
 end;
 
 -- egress: a class head that the ordering rules and the credits allow
+function eligible(class: class_t): boolean;
+begin
+  if !tx_active | egress_busy | fifo_count[class] = 0 then return false; end;
+  if fifo[class][0].verdict = WAITING then return false; end;
+  if class != 0 & fifo_count[0] > 0 then
+    if posted_before(class) then return false; end;
+  end;
+  if fifo[class][0].verdict = PASSED then
+    return tx_header_credits[class] > 0 & tx_data_credits[class] >= fifo[class][0].beats;
+  end;
+  if class = 1 & tx_header_credits[class] = 0 then return false; end;
+  return EARLY_FREE = 1 | fifo[class][0].written = fifo[class][0].beats;
+end;
+
+-- the oldest eligible head
+function picked(class: class_t): boolean;
+begin
+  if !eligible(class) then return false; end;
+  for other: class_t do
+    if other != class & eligible(other) then
+      if head_before(other, class) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
 ruleset class: class_t do
   rule "egress takes a head"
-    tx_active & !egress_busy & fifo_count[class] > 0
-    & fifo[class][0].verdict != WAITING
-    & (class = 0 | fifo_count[0] = 0 | !older(fifo[0][0].sequence, fifo[class][0].sequence))
-    & (fifo[class][0].verdict = PASSED
-       -> (tx_header_credits[class] > 0 & tx_data_credits[class] >= fifo[class][0].beats))
-    & (fifo[class][0].verdict = BLOCKED & class = 1 -> tx_header_credits[class] > 0)
-    & (fifo[class][0].verdict = BLOCKED & EARLY_FREE = 0
-       -> fifo[class][0].written = fifo[class][0].beats)
+    picked(class)
   ==>
   var beats: beats_t; slot: slot_t;
   begin
@@ -414,6 +704,7 @@ ruleset class: class_t do
         end;
       end;
     end;
+    update_sync();
   end;
 end;
 
@@ -431,6 +722,7 @@ begin
   egress_busy := false;
   undefine egress_class;
   pop_descriptor(class);
+  update_sync();
 end;
 
 ruleset class: class_t do
@@ -518,6 +810,32 @@ begin
   end;
 end;
 
+-- sync register: a write takes the counts, the read sees it end
+rule "sync starts"
+  !in_reset & !sync_pending
+==>
+begin
+  sync_pending := true;
+  for c: class_t do
+    for i: 0..1 do
+      if i < fifo_count[c] then
+        fifo[c][i].before_sync := true;
+      end;
+    end;
+  end;
+  if ARRIVAL_NUMBERS = 1 then
+    sync_sequence := arrival;
+  else
+    for c: class_t do
+      sync_done[c] := departures[c] = arrivals[c];
+      if !sync_done[c] then
+        sync_arrivals[c] := arrivals[c];
+      end;
+    end;
+  end;
+  update_sync();
+end;
+
 invariant "ingress credits cover the block"
   forall c: class_t do
     !controller_active | !rx_active
@@ -531,3 +849,12 @@ liveness "the block drains"
       & controller_header_credits[c] = header_limit(c)
       & controller_data_credits[c] = data_limit(c)
     end;
+
+invariant "sync ends once the earlier TLPs have left"
+  sync_pending & !earlier_in_block() -> sync_complete();
+
+invariant "class heads ranked in arrival order"
+  (fifo_count[0] > 0 & fifo_count[1] > 0 -> (posted_before(1) = (fifo[1][0].posted_ahead > 0)))
+  & (fifo_count[0] > 0 & fifo_count[2] > 0 -> (posted_before(2) = (fifo[2][0].posted_ahead > 0)))
+  & (fifo_count[1] > 0 & fifo_count[2] > 0
+     -> (nonposted_before_completion() = (fifo[2][0].nonposted_ahead > 0)));
