@@ -675,7 +675,7 @@ ci-flow:
 	$(MAKE) released-hashes
 
 ci:
-	$(MAKE) fix-source
+	$(MAKE) wide-source fix-source
 	$(MAKE) -j 4 --output-sync=target $(CI_PARTS)
 
 clean:
