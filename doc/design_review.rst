@@ -9,8 +9,10 @@ E3 come from the same review of release 1.1, the address type check made as an E
 layout (*IMPU specification*, Release 1.1: address type). Findings G1 to G5 come from the review
 of release 2.0, the 32-lane level ``impu32`` (*IMPU specification*, Release 2.0: 32 lanes). The
 review of release 2.1, the tape-out base ``impu32-spare`` with spare cells (*IMPU specification*,
-Release 2.1: spare cells), numbers its findings S1 to S5 again; they have a table of their own at
-the end. Every finding names the bench run, model or flow run that covers it.
+Release 2.1: spare cells), numbers its findings S1 to S5 again; they have a table of their own, and
+so do findings P1 to P7 of the review of releases 1.2 and 2.2, the fault-log read and arrival order
+repairs (*IMPU specification*, Releases 1.2 and 2.2: port repairs). Every finding names the bench
+run, model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +309,67 @@ Release 2.1: spare cells
        groups, 152 cells, 8.9 um2 of the 149.4 um2).
      - the spare report's list of the delay cells within 15 um of each SRAM's pins: 8 to 16 for
        every one of the 20 SRAMs, at least 4 required
+
+Releases 1.2 and 2.2: port repairs
+----------------------------------
+
+The review worked the repaired order flags, counts and sync through concrete cases by hand and in
+simulation, with a monitor of its own that compared each flag with the true arrival order in every
+cycle of all twelve bench runs at 8, 16 and 32 lanes (about 500,000 comparisons, none wrong, and a
+planted 4-bit compare caught 3,046 times). It found no functional fault. The cases that held
+include 600 posted writes passing a held read and completion, a posted head pushed into an empty
+queue in the cycle of a non-posted pop, a sync written with the block empty, SYNC written at 14
+offsets around the 4-cycle bound in each class, a core reset in mid-traffic, and 3,000 records into
+a full log at 8 and 32 lanes. It did not check synthesis, timing or layout, a configuration reset
+during a sync, or the cycle model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The RTL patch's description said that non-posted and completion entries keep a flag, while
+       posted entries keep two counts and only completion entries keep a flag.
+     - low
+     - Description corrected.
+     - reading of the patch
+   * - P2
+     - The fault log's header comment still said that reads take the cycles in which the record
+       queue is empty.
+     - low
+     - Comment corrected: a read takes any cycle without a record write.
+     - the faultlog_flood test at 32 lanes, every access answered within 20 cycles
+   * - P3
+     - The departure count was described as counting TLPs that have left. It counts at the pick,
+       or at the engine's last beat, sent or discarded, 2 cycles before the tx pins.
+     - low
+     - *IMPU microarchitecture*, Delivery, and the specification's Ordering say so.
+     - the sync_held test and the review's SYNC sweep
+   * - P4
+     - The sync tracker's comment gave one cycle of margin; the last reload covers pins up to 2
+       core cycles before the B response.
+     - low
+     - Comment corrected.
+     - the review's SYNC sweep (first sample at B-4, last reload at B-2)
+   * - P5
+     - The repaired RTL adds lint warnings for open head outputs and unread inputs of the queues
+       that keep no counts.
+     - low
+     - None: the open ports follow from the parameters of the one queue module, and no port of
+       the top is left unread or undriven by them.
+     - the design and structure checks of both sign-off runs
+   * - P6
+     - *Delivery models*, Message model, still gave the old number rule as the RTL's.
+     - low
+     - The model applies the count rule, and the number rule is a variant that must fail.
+     - ``make model``
+   * - P7
+     - A line of *IMPU specification*, Ordering, was not wrapped.
+     - cosmetic
+     - Rewrapped.
+     - reading

@@ -12,7 +12,9 @@ The block is signed off: SIGNOFF PASS in the sixth sign-off run (``signoff run s
 sixth run" below. The flow's reports, the hand-off views and the pin order that we quote come from
 that same layout, whose final DEF and GDS match the hashes that the run recorded. The 32-lane
 block of release 2.0 differs in outline, pin order, power and clock arrival, and `Release 2.0: the
-32-lane block`_ gives those figures.
+32-lane block`_ gives those figures. Releases 1.2 and 2.2 repair two faults at the ports and are the
+blocks to hand off, 1.2 in the frame of 1.0 and 2.2, the tape-out base, in that of 2.0, and
+`Releases 1.2 and 2.2: the repaired blocks`_ gives their figures.
 
 Placement and pins
 ------------------
@@ -201,11 +203,13 @@ at FF and a setup of +51.7 ps from ``cfg_clk`` to ``core_clk`` at SS. At FF no `
 register has its worst hold path from ``core_clk``, so the tables give no hold figure in that
 direction there (at TT the tightest was +68.4 ps, and at SS +97.6 ps). A crossing path can also
 lie behind a worse path into the same register, so the figures that bound every crossing are the
-worst hold of each clock's registers at FF, +11.4 ps at the ``core_clk`` registers and +14.8 ps at
-the ``cfg_clk`` registers. At FF, then, ``core_clk`` may reach its pin at most 11.4 ps after
-``cfg_clk``, and ``cfg_clk`` at most 14.8 ps after ``core_clk``. The top must measure the skew
-between the two pins against these figures, or time the block flat from its netlist, SPEF and
-constraints, which gives the crossing paths' own slacks.
+worst hold of each clock's registers at FF. In the sixth run they were +11.4 ps at the ``core_clk``
+registers and +14.8 ps at the ``cfg_clk`` registers, so at FF ``core_clk`` could reach its pin at
+most 11.4 ps after ``cfg_clk``, and ``cfg_clk`` at most 14.8 ps after ``core_clk``. Each layout has
+figures of its own, and those of the layouts handed off now are in `Releases 1.2 and 2.2: the
+repaired blocks`_. The top must measure the skew between the two pins against the figures of the
+layout that it takes, or time the block flat from its netlist, SPEF and constraints, which gives
+the crossing paths' own slacks.
 
 Inside the block each clock has a balanced tree, and the tree stage lengthened the ``cfg_clk`` tree
 at its root by five buffers to the ``core_clk`` tree's arrival (tree stage log of the same layout).
@@ -253,7 +257,8 @@ pin, for the top's tree to balance against.
 In shift mode the clock controller drives ``scan_clk`` onto both clock pins, so the block has no
 clock mux. The two pins must again see one edge. The paths between the two domains are timed in
 shift mode too, and the run read the same figures there at FF (+28.6 ps of hold from ``cfg_clk``
-to ``core_clk``, and +11.4 ps and +14.8 ps at the ``core_clk`` and ``cfg_clk`` registers).
+to ``core_clk``, and +11.4 ps and +14.8 ps at the ``core_clk`` and ``cfg_clk`` registers of
+the sixth run's layout).
 
 Resets
 ------
@@ -877,16 +882,68 @@ spare flop is neither loaded nor observed by the chains: test patterns must trea
 non-scan flop, whose state after a shift is unknown and whose input cone is observed only through
 the logic that it drives. The metal-only change must state each spare flop that it uses.
 
+Releases 1.2 and 2.2: the repaired blocks
+-----------------------------------------
+
+Releases 1.2 (level ``impu-eco2``) and 2.2 (level ``impu32-eco1``) take the place of 1.1 and 2.1.
+They repair a fault-log read that waited while a full log dropped a record every cycle, and a
+``SYNC`` that could end with a TLP from before the write still inside (*IMPU specification*,
+Releases 1.2 and 2.2: port repairs). Software sees only that these now work as *IMPU interface*
+states. Nothing changes at the pins: ``make RELEASE=1.2 frame`` and ``make RELEASE=2.2 frame``
+find the die, core rows, every pin with its shapes and order, SRAM places and orientations, power
+grid, abstract size and pins, and feed points equal to those of 1.0 and 2.0. ``make RELEASE=1.2
+handoff`` and ``make RELEASE=2.2 handoff`` write the views into ``build/impu_eco2/handoff`` and
+``build/impu32_eco1/handoff`` under the usual names, and read them back. The netlist, SPEF,
+abstract obstructions and timing views are new, since both blocks were laid out afresh, so the top
+must time with them and not with those of 1.1 or 2.1.
+
+.. list-table:: Figures of the layouts handed off, from their whole sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - ``impu-eco2`` (1.2)
+     - ``impu32-eco1`` (2.2)
+   * - setup at SS / hold at FF, functional mode
+     - +37.7 / +7.7 ps
+     - +12.8 / +10.9 ps
+   * - worst hold at FF of the ``core_clk`` and ``cfg_clk`` registers
+     - +10.4 ps and +13.2 ps
+     - +12.1 ps and +11.9 ps
+   * - worst hold at FF on the crossing paths, ``cfg_clk`` to ``core_clk`` and back
+     - +33.3 ps and +33.3 ps
+     - +43.3 ps and +37.8 ps
+   * - port skew at SS, ``core_clk`` (limit 47.6 ps)
+     - budgets met; skew not read (clocks check unfinished)
+     - budgets met; skew not read (clocks check unfinished)
+   * - power on the workload, typical corner
+     - 148 mW (first layout)
+     - 149 mW
+   * - static IR drop at the 105 feed points of each rail
+     - 2.31% VDD (first layout; VSS not run)
+     - 2.72% VDD, 2.42% VSS, at 149 mW
+
+The 2.2 figures come from its whole sign-off run, which was stopped unfinished (layout of commit
+02e1791), and the 1.2 timing figures from the partial sign-off run on the layout of commit 78fc799,
+which differs from the first 1.2 layout by one port buffer. The 1.2 power and VDD drop come from the
+whole run of that first layout, which was stopped before its VSS drop. The worst hold of each
+clock's registers and of the crossing paths were read from the runs' FF timing tables of functional
+mode, with each register's domain taken from the clock that the tables give its clock pin, as for
+the sixth run in `Clocks`_. At FF, then, ``core_clk`` may reach its pin at most 12.1 ps after
+``cfg_clk`` and ``cfg_clk`` at most 11.9 ps after ``core_clk`` for 2.2 (10.4 and 13.2 ps for 1.2),
+on the figures of the registers, which bound every crossing.
+
 What the top must measure
 -------------------------
 
 Some figures are not in our reports and must come from the chip's own analysis:
 
-* The skew between the ``core_clk`` and ``cfg_clk`` pins, against the +11.4 ps and +14.8 ps of
-  hold in `Clocks`_, or the crossing paths' own hold by flat timing. Also the partners' clock
-  arrival against the block's mean arrival.
+* The skew between the ``core_clk`` and ``cfg_clk`` pins, against the worst hold at FF of the
+  ``core_clk`` and ``cfg_clk`` registers of the layout taken (2.2: +12.1 ps and +11.9 ps;
+  1.2: +10.4 ps and +13.2 ps), or the crossing paths' own hold by flat timing. Also the
+  partners' clock arrival against the block's mean arrival.
 * The drop in the package, the bumps and their connection to the M7 feed points, against the
-  chip's budget less the block's 3%, at 147.9 mW.
+  chip's budget less the block's 3%, at the power of the layout taken (2.2: 149 mW, 1.2:
+  148 mW).
 * Timing and power through the SRAMs with the chip's own macro views, and DRC and LVS with its
   macro layouts in the empty cells.
 * The settling of ``scan_en`` before and after shifting.

@@ -579,7 +579,8 @@ completes. A write so answered may or may not have taken effect.
 The 32-lane build
 -----------------
 
-Release 2.0 (level ``impu32``) is the same block with ``LANES`` at 32. Its pins, registers, codes,
+Release 2.0 (level ``impu32``) is the same block with ``LANES`` at 32, and releases 2.1
+(``impu32-spare``) and 2.2 (``impu32-eco1``) are laid out from it. Its pins, registers, codes,
 fault records and ordering rules are those above, and software written for the 8-lane block runs on
 it unchanged. The differences that software or the neighbours can see are these:
 
@@ -588,8 +589,8 @@ it unchanged. The differences that software or the neighbours can see are these:
    :widths: 30 35 35
 
    * - what
-     - 8 lanes (releases 1.0 and 1.1)
-     - 32 lanes (release 2.0)
+     - 8 lanes (releases 1.0 to 1.2)
+     - 32 lanes (releases 2.0 to 2.2)
    * - ``BUILD`` bits 5:0
      - 8
      - 32

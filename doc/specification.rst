@@ -885,6 +885,68 @@ sign-off's electrical check failed that pin. The layout above, the first of the 
 +11.1 ps setup and +12.3 ps hold in the flow with no slew or capacitance miss, so it is the one
 kept, at 22.8 um instead of 20.3 um for the farthest cell.
 
+Releases 1.2 and 2.2: port repairs
+----------------------------------
+
+Releases 1.2 (level ``impu-eco2``, 8 lanes) and 2.2 (level ``impu32-eco1``, 32 lanes) repair two
+faults at the ports that releases 1.1 and 2.1 and the ones before them carry. Both are in RTL that
+every lane count shares, and the repair is one patch for both lines.
+
+A read of the fault log waited for a cycle in which the record queue was empty. While the log is
+full each queue head is dropped, so nothing is written, but at one record a cycle the queue is never
+empty, and the read, and every AXI access behind it, waited as long as the records came. A read now
+goes to the log in any cycle without a record write, as *IMPU interface*, Fault log, states. At 8
+lanes a lookup record comes at most every 4 cycles, so the read got through there, but the RTL was
+the same.
+
+The heads were ordered by 8-bit arrival numbers, older meaning a distance of 1 to 127. Posted
+writes pass a held read or completion without bound, so once 128 had passed, the held TLP looked
+younger than the posted head: the sync ended while it was still inside, and the egress pick, the
+read slots and ``posted_ahead`` took the wrong head. The counts and flags of `Buffer banks and class
+queues`_ and `Ordering`_ replace the numbers, and the sync counts departures. Non-posted requests
+and completions still never pass an older posted TLP, and the sync still waits for no TLP that
+reaches the pins after the B response.
+
+Both levels keep the frames of 1.0 and 2.0 and are laid out afresh, since the change swaps the 640
+flops of numbers in the queue entries for 464 of counts and flags and the 2.1 spares hold 146 flops.
+The layout scripts are 1.0's and 2.1's with these patches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - levels
+     - change, and why
+   * - ``01_released_frame``
+     - 1.2, 2.2
+     - the released outline, and every pin with its layer and shape from the released floorplan,
+       because the pin placer follows the netlist and moved 1,508 of 1,548 pins at 32 lanes
+   * - ``02_clock_sinks``
+     - 1.2
+     - 2.1's clock sink step after the ECO rounds, which moved the one register clock pin over
+       60 ps (69.0 ps at the slow corner in a first layout) to a nearer leaf
+   * - ``02_slew_rounds``
+     - 2.2
+     - rounds of slew and capacitance repair alone after the three timing rounds, while any is
+       left. In a first layout the third round found -49.9 ps of setup and three slew misses after
+       the hold buffers of the second, and its repair left one net at 383 ps against 320 ps
+
+Results
+~~~~~~~
+
+The whole sign-off run of ``impu32-eco1`` (layout of commit 02e1791) passed 22 checks and failed
+none: setup +12.8 ps at SS and hold +10.9 ps at FF, scan shift +732.7 and +10.9 ps, IR drop 2.72%
+VDD and 2.42% VSS at 149 mW, the bench and the gate-level runs, coverage, equivalence, LVS and the
+frozen check of pins, pin order and outline against 2.0's final DEF. It was stopped unfinished with
+its DRC at 74 of 150 windows and its mutant, clocks, constraint and record checks still running, so
+2.2 is not signed off. The first whole run of ``impu-eco2`` passed 20 checks and failed the
+electrical check on ``tx_data_credit[0]``, whose buffer the placement's timing repair had removed,
+and it was stopped before its DRC, IR, gate-level, mutant and record checks. With the port buffered
+again in the ECO stage, the electrical, slack, structure, equivalence and frozen checks passed on
+the layout of commit 78fc799 (its clocks check was stopped unfinished), which has had no whole run
+yet. Rate, payload and latency are those of 1.1 and 2.1 (100%, 512 bits a cycle, 13 and 10 cycles).
+The run record *Releases 1.2 and 2.2: port repairs* gives the trials and figures.
+
 Verification
 ------------
 
@@ -972,6 +1034,29 @@ ordering, reset_core, reset_both and axi runs get AT 01, 10 or 11 on about one m
        commit. The run measures each request's wait against the one-lookup-every-32/``LANES``
        rule and fails unless the first request took the path past the empty queue and the others
        went through it, and unless the log holds exactly the expected records
+
+Releases 1.2 and 2.2 add two directed tests through their bench patch, each after an existing test
+in one run (``+test=ordering,sync_held`` and ``+test=faultlog,faultlog_flood``). Both fail on the
+RTL of 1.1 and 2.1 and pass on that of 1.2 and 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - covers
+   * - faultlog_flood
+     - one blocked read a cycle (``NO_CONTEXT``) into a full log with 64 header and 512 data tx
+       credits a class; once ``FAULT_COUNT`` is 128 and ``FAULT_LOST`` rises, reads of
+       ``FAULT_HEAD_LO``, ``STATUS`` and ``FAULT_HEAD_HI``, a write of ``STREAM[0x99]`` and its read
+       back, each answered within 16 cycles of an idle read, the records read against the model,
+       and logged, removed and lost records adding up to the blocked requests
+   * - sync_held
+     - for non-posted requests and then completions, one tx header credit a class and the held
+       class's credits withheld, posted writes passing until the oldest held TLP is 62, 127, 128,
+       255, 256, 300, 400 and 600 arrivals old; at each step ``SYNC`` and ``STATUS`` bit 1 read 1
+       after a sync written 30 cycles after the last transfer and read 20 cycles after its B
+       response, and after a second sync once the posted writes have left; then the stall ends,
+       the held TLPs leave in arrival order and ``SYNC`` reads 0
 
 Every run also carries a monitor of the ingress protocol (*IMPU interface*, Ingress channel) on the
 rx pins. It follows the TLP in progress from the headers that it sees, and fails the run on a beat

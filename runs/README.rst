@@ -353,6 +353,48 @@ macros and is read after placement, or after the clock tree and its repair in th
      - 0
      - 21,628
      - `Release 2.1: release run <18_release_2_1_release_run.rst>`_
+   * - 2.2 layouts: outline sized afresh; pins moved (1,508); slew miss after the ECO rounds (383
+       and 359 ps); with the released frame and slew rounds, clean
+     - 4c993c3 to 4046795
+     - GDS
+     - +9.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 16,527 (synthesis)
+     - `Releases 1.2 and 2.2: port repairs <19_releases_1_2_and_2_2.rst>`_
+   * - 1.2 layouts: one clock pin at 69 ps, then clean with the clock sink step
+     - 4046795
+     - GDS
+     - +22.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 14,429 (synthesis)
+     - `Releases 1.2 and 2.2: port repairs <19_releases_1_2_and_2_2.rst>`_
+   * - ``impu32-eco1`` whole sign-off run, 22 checks passed and none failed, stopped unfinished (DRC at 74 of 150 windows)
+     - 02e1791
+     - sign-off
+     - +12.8
+     - 0
+     - +10.9
+     -
+     - 0
+     - 
+     - `Releases 1.2 and 2.2: port repairs <19_releases_1_2_and_2_2.rst>`_
+   * - ``impu-eco2`` whole sign-off run of the first layout, electrical failed (one port without
+       a buffer), stopped after 21 checks; the layout with the port buffered, partial run
+     - 4046795; 78fc799
+     - sign-off
+     - +37.7
+     - 0
+     - +7.7
+     -
+     -
+     -
+     - `Releases 1.2 and 2.2: port repairs <19_releases_1_2_and_2_2.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 those of the ECO of release 1.1 under the name ``impu-eco1``, those of the first whole run of
@@ -395,7 +437,13 @@ on commit e41aafc from a fresh clone with an empty home folder, with 2.1 on its 
 points undecided in 20 runs of 20 (*Release 2.1: release run*, CI). With the compare's list proved
 complete by a second job and its planted case added, CI passed in 1,640 s (27 min 20 s) on commit
 8e6c346 from a fresh clone with an empty home folder, beside the last half hour of the 1.1 sign-off
-of the release run.
+of the release run. For releases 1.2 and 2.2 CI runs the function checks of ``impu-eco2`` and
+``impu32-eco1`` with the 2.2 and 1.2 flows and their checks, and 2.0 and 1.0 as their frames. It
+passed in 3,804 s (63 min) on commit eb847ff from a fresh clone with an empty home folder, beside
+the two whole sign-off runs of 1.2 and 2.2, which held the machine at 25 to 42 GB and two to eight
+busy cores. The fresh build gave the released hashes of 2.2, 2.0, 1.2 and 1.0. It was not repeated
+alone, so its time without that load is not known; the commits after eb847ff change the 1.2 ECO
+stage (the port buffer), the 1.2 hashes, the CI call's source step, and documents.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
