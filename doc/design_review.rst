@@ -321,7 +321,8 @@ include 600 posted writes passing a held read and completion, a posted head push
 queue in the cycle of a non-posted pop, a sync written with the block empty, SYNC written at 14
 offsets around the 4-cycle bound in each class, a core reset in mid-traffic, and 3,000 records into
 a full log at 8 and 32 lanes. It did not check synthesis, timing or layout, a configuration reset
-during a sync, or the cycle model.
+during a sync, or the cycle model. The bench test ``sync_cfg_reset`` (*IMPU specification*,
+Verification) was added later for the configuration reset.
 
 .. list-table::
    :header-rows: 1

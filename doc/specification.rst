@@ -1035,9 +1035,12 @@ ordering, reset_core, reset_both and axi runs get AT 01, 10 or 11 on about one m
        rule and fails unless the first request took the path past the empty queue and the others
        went through it, and unless the log holds exactly the expected records
 
-Releases 1.2 and 2.2 add two directed tests through their bench patch, each after an existing test
-in one run (``+test=ordering,sync_held`` and ``+test=faultlog,faultlog_flood``). Both fail on the
-RTL of 1.1 and 2.1 and pass on that of 1.2 and 2.2.
+Releases 1.2 and 2.2 add five directed tests through two bench patches, each after an existing
+test in one run (``+test=ordering,sync_held,sync_read_passed,sync_wrap``,
+``+test=faultlog,faultlog_flood`` and ``+test=reset_cfg,sync_cfg_reset``). All but
+``sync_cfg_reset`` fail on the RTL of 1.1 and 2.1, and all pass on that of 1.2 and 2.2.
+``sync_cfg_reset`` passes on both, and fails when a configuration reset also clears the core
+domain's pending sync.
 
 .. list-table::
    :header-rows: 1
@@ -1057,6 +1060,23 @@ RTL of 1.1 and 2.1 and pass on that of 1.2 and 2.2.
        after a sync written 30 cycles after the last transfer and read 20 cycles after its B
        response, and after a second sync once the posted writes have left; then the stall ends,
        the held TLPs leave in arrival order and ``SYNC`` reads 0
+   * - sync_read_passed
+     - the counterexample of the 8-bit number rule in *Delivery models*: one non-posted tx header
+       credit, a read held while 124 to 131, and then 400, one-beat completions pass it and leave,
+       then two posted writes and one more completion; ``SYNC`` and ``STATUS`` bit 1 read 1 at
+       each count, and ``SYNC`` reads 0 only once the read has left
+   * - sync_wrap
+     - the steps of the fault at each count of its own: one tx header and 64 data credits a class,
+       two reads (then two completions) of which the first leaves, 126, 127, 128, 129, 130 and 400
+       posted writes passing, a third read (or completion) held; ``SYNC`` and ``STATUS`` bit 1 read 1
+       20 cycles after the B response, and once the credits return the held TLPs leave in order
+       before ``SYNC`` reads 0. Each count starts from a drained block
+   * - sync_cfg_reset
+     - a configuration reset of 8 and of 40 cycles after an answered ``SYNC`` write with a read
+       held, after which ``SYNC`` and ``STATUS`` bit 1 still read 1 until the read leaves; then the
+       reset asserted 0 to 13 cycles into a ``SYNC`` write, where a write that was answered, or a
+       sync that reads 1 without an answer, must wait for the held read, and no B response may
+       complete more than 6 ``core_clk`` cycles (3 ``cfg_clk`` cycles) after ``cfg_rst_n`` falls
 
 Every run also carries a monitor of the ingress protocol (*IMPU interface*, Ingress channel) on the
 rx pins. It follows the TLP in progress from the headers that it sees, and fails the run on a beat
