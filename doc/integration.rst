@@ -913,21 +913,20 @@ must time with them and not with those of 1.1 or 2.1.
      - +33.3 ps and +33.3 ps
      - +43.3 ps and +37.8 ps
    * - port skew at SS, ``core_clk`` (limit 47.6 ps)
-     - budgets met; skew not read (clocks check unfinished)
-     - budgets met; skew not read (clocks check unfinished)
+     - 17.9 ps
+     - 15.3 ps (16.1 ps at FF)
    * - power on the workload, typical corner
-     - 148 mW (first layout)
-     - 149 mW
+     - 148 mW
+     - 149.2 mW
    * - static IR drop at the 105 feed points of each rail
-     - 2.31% VDD (first layout; VSS not run)
-     - 2.72% VDD, 2.42% VSS, at 149 mW
+     - 2.31% VDD, 1.97% VSS
+     - 2.72% VDD, 2.42% VSS
 
-The 2.2 figures come from its whole sign-off run, which was stopped unfinished (layout of commit
-02e1791), and the 1.2 timing figures from the partial sign-off run on the layout of commit 78fc799,
-which differs from the first 1.2 layout by one port buffer. The 1.2 power and VDD drop come from the
-whole run of that first layout, which was stopped before its VSS drop. The worst hold of each
-clock's registers and of the crossing paths were read from the runs' FF timing tables of functional
-mode, with each register's domain taken from the clock that the tables give its clock pin, as for
+The figures come from the whole sign-off runs that signed off both layouts (commit ccce2dc, 2.2
+final DEF ``4e5d3aac...``, 1.2 final DEF ``4cdae012...``), except the crossing paths' hold, which
+was read in the earlier, unfinished runs of the same final DEFs (*Releases 1.2 and 2.2: port
+repairs*, Sign-off runs). The worst hold of each clock's registers and of the crossing paths were
+read from the runs' FF timing tables of functional mode, with each register's domain taken from the clock that the tables give its clock pin, as for
 the sixth run in `Clocks`_. At FF, then, ``core_clk`` may reach its pin at most 12.1 ps after
 ``cfg_clk`` and ``cfg_clk`` at most 11.9 ps after ``core_clk`` for 2.2 (10.4 and 13.2 ps for 1.2),
 on the figures of the registers, which bound every crossing.
@@ -942,7 +941,7 @@ Some figures are not in our reports and must come from the chip's own analysis:
   1.2: +10.4 ps and +13.2 ps), or the crossing paths' own hold by flat timing. Also the
   partners' clock arrival against the block's mean arrival.
 * The drop in the package, the bumps and their connection to the M7 feed points, against the
-  chip's budget less the block's 3%, at the power of the layout taken (2.2: 149 mW, 1.2:
+  chip's budget less the block's 3%, at the power of the layout taken (2.2: 149.2 mW, 1.2:
   148 mW).
 * Timing and power through the SRAMs with the chip's own macro views, and DRC and LVS with its
   macro layouts in the empty cells.

@@ -934,17 +934,14 @@ The layout scripts are 1.0's and 2.1's with these patches:
 Results
 ~~~~~~~
 
-The whole sign-off run of ``impu32-eco1`` (layout of commit 02e1791) passed 22 checks and failed
-none: setup +12.8 ps at SS and hold +10.9 ps at FF, scan shift +732.7 and +10.9 ps, IR drop 2.72%
-VDD and 2.42% VSS at 149 mW, the bench and the gate-level runs, coverage, equivalence, LVS and the
-frozen check of pins, pin order and outline against 2.0's final DEF. It was stopped unfinished with
-its DRC at 74 of 150 windows and its mutant, clocks, constraint and record checks still running, so
-2.2 is not signed off. The first whole run of ``impu-eco2`` passed 20 checks and failed the
-electrical check on ``tx_data_credit[0]``, whose buffer the placement's timing repair had removed,
-and it was stopped before its DRC, IR, gate-level, mutant and record checks. With the port buffered
-again in the ECO stage, the electrical, slack, structure, equivalence and frozen checks passed on
-the layout of commit 78fc799 (its clocks check was stopped unfinished), which has had no whole run
-yet. Rate, payload and latency are those of 1.1 and 2.1 (100%, 512 bits a cycle, 13 and 10 cycles).
+Both levels passed sign-off. The whole sign-off runs on the layouts of commit ccce2dc gave SIGNOFF
+PASS, 29 checks at each level. ``impu32-eco1`` met setup by +12.8 ps at SS and hold by +10.9 ps at
+FF, scan shift by +732.7 and +10.9 ps, with a port skew of 16.1 ps and IR drops of 2.72% VDD and
+2.42% VSS at 149.2 mW. ``impu-eco2`` met +37.7 and +7.7 ps, scan shift +725.1 and +7.7 ps, with a
+port skew of 17.9 ps and drops of 2.31% and 1.97% at 148 mW. Each caught 29 of 30 mutants and 19 of
+20 control mutants, and the frozen check held pins, pin order and outline to the final DEF of 1.0
+or 2.0. No release run has been made of these levels yet. Rate, payload and latency are those of
+1.1 and 2.1 (100%, 512 bits a cycle, 13 and 10 cycles).
 The run record *Releases 1.2 and 2.2: port repairs* gives the trials and figures.
 
 Verification

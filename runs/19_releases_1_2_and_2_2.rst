@@ -3,8 +3,9 @@ Releases 1.2 and 2.2: port repairs
 
 Releases 1.2 (level ``impu-eco2``) and 2.2 (level ``impu32-eco1``) repair two faults at the ports
 of releases 1.1 and 2.1 (*IMPU specification*, Releases 1.2 and 2.2: port repairs). This record
-covers the RTL patch and its first version, the two bench tests, the layouts and the trials that
-shaped their script patches, the project checks and the two whole sign-off runs. The release run,
+covers the RTL patch and its first version, the bench tests, the layouts and the trials that
+shaped their script patches, the project checks and the whole sign-off runs, the last of which
+gave SIGNOFF PASS at both levels. The release run,
 one ``make signoff`` from a fresh clone, has not been made of these levels.
 
 The faults
@@ -91,6 +92,51 @@ With the repair every access in the flood was answered within 20 cycles, as fast
 The sync test also caught two faults planted in scratch copies of the repaired tracker (a sync that
 does not wait for the non-posted class, and a done bit that is not held). The twelve runs took
 174 s in Verilator at 32 lanes against 165 s before, and 36 s at 8 lanes.
+
+A second bench patch (``03_sync_wrap_and_cfg_reset_bench``) adds three tests in the same runs.
+``sync_read_passed`` is the message model's counterexample at the block's size, a read passed by
+completions and then a sync. ``sync_wrap`` repeats the steps of the fault report at 126 to 130 and
+400 posted writes, each count from a drained block. ``sync_cfg_reset`` pulses the configuration
+reset during a sync and in each of the first 14 cycles of a ``SYNC`` write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - RTL of 1.1 and 2.1, 8 and 32 lanes
+     - RTL of 1.2 and 2.2, 8 and 32 lanes
+   * - ``sync_read_passed``
+     - fails at each of the 9 counts
+     - passes
+   * - ``sync_wrap``
+     - fails at each of the 12 counts
+     - passes
+   * - ``sync_cfg_reset``
+     - passes
+     - passes
+
+::
+
+  sync after 124 completions passed a held read: SYNC reads 0 and STATUS 00000001 while class 1 holds 1 TLPs, the oldest 128 arrivals back
+  sync after 126 posted writes passed held class 1 TLPs: SYNC reads 0 and STATUS 00000001 while class 1 holds 2 TLPs, the oldest 128 arrivals back
+
+The old-RTL lines come from the two tests run alone, because in the whole runs ``sync_held`` reaches
+the bench's limit of 20 errors first. ``sync_cfg_reset`` failed on a scratch copy of the repaired
+RTL in which a configuration reset also clears the pending sync (``sync across a configuration
+reset of 8 cycles: SYNC reads 0 and STATUS 00000001 while class 1 holds 1 TLPs, the oldest 17
+arrivals back``), which ``reset_cfg`` alone does not catch. At both lane counts a reset 0 to 4 cycles
+into the write started no sync, 5 or 6 cycles in started one without a B response, and 7 to 13
+cycles in was answered. The patch adds about 17,000 cycles to the runs. Run back to back on one
+machine, the twelve runs took 27.6 s at 8 lanes (25.8 s before) and 148.8 s at 32 lanes (141.0 s
+before). At 32 lanes the runs ``ecc``, ``faultlog`` and ``faults`` take 72% of the 233,000 cycles,
+most of it in the sweeps over every bit position of the 32-lane bench patch.
+
+Two points of *IMPU interface* are left open by these tests. Resets does not say what ``SYNC``
+reads after a write that a configuration reset cut before its B response, so the test accepts a
+sync started or not, and checks only that a started sync waits. A B response that the slave raised
+by the third ``cfg_clk`` edge after ``cfg_rst_n`` falls still completes at the fourth, when the
+slave's registers take the reset. The test allows that cycle, and the interface's "gives no
+response" while in reset can be read either way there.
 
 A review of the change (*IMPU design review*, Releases 1.2 and 2.2: port repairs) compared the
 order flags with the true arrival order in every cycle of every bench run at 8, 16 and 32 lanes and
@@ -223,15 +269,72 @@ The two runs and the CI rehearsal on one machine were far slower than the runs o
 minutes): the bench check of 2.2 took 139 minutes and its DRC windows about a minute each. The
 arrangement of ``make signoff``, with the 2.2 whole run last and alone, was not used here.
 
+Both levels were then run whole again on the same final DEFs (commit ccce2dc), ``impu32-eco1`` at
+eight jobs and, from 36 minutes into it, ``impu-eco2`` at four jobs beside it, with the same swap
+guard (at most 130 MB of it used, the machine at up to 44 GB). Both gave SIGNOFF PASS:
+
+::
+
+  SIGNOFF PASS impu32-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS impu-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``impu-eco2`` (1.2)
+     - ``impu32-eco1`` (2.2)
+   * - run time
+     - 165 min (9,920 s to the mutants)
+     - 105 min (6,298 s)
+   * - setup SS / hold FF, functional mode
+     - +37.7 / +7.7 ps
+     - +12.8 / +10.9 ps
+   * - scan shift, setup SS / hold FF
+     - +725.1 / +7.7 ps
+     - +732.7 / +10.9 ps
+   * - worst hold at FF of the ``core_clk`` / ``cfg_clk`` registers
+     - +10.4 / +13.2 ps
+     - +12.1 / +11.9 ps
+   * - port skew, ``core_clk`` / ``cfg_clk``
+     - 17.9 / 2.7 ps (SS)
+     - 16.1 (FF) / 3.5 ps (SS)
+   * - clock slew at TT
+     - 38.8 ps
+     - 31.2 ps
+   * - static IR drop, power
+     - 2.31% VDD, 1.97% VSS, 148 mW
+     - 2.72% VDD, 2.42% VSS, 149.2 mW
+   * - DRC
+     - none beyond a stock block's, 140 of 696 windows
+     - none beyond a stock block's, 150 of 750 windows
+   * - mutants caught, all / control
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+   * - coverage, lines / branches
+     - 98.8% / 97.8%
+     - 98.8% / 97.7%
+   * - bench runs in Verilator
+     - not reported (under 40 s)
+     - 159 s
+
+The surviving mutants are those of 2.1 and 1.1: the bank read choice of the sending class held off
+(``impu_delivery``, the ``engine_needs`` condition), and bit 1 of the ingress beat counter held at
+1 (*IMPU specification*, Verification gives the reason for the second). Each run wrote its figures to
+``runs/signoff.csv``.
+
+The bench patch ``03_sync_wrap_and_cfg_reset_bench`` came after these runs. With it, sign-off's
+bench check passed at both levels (``--only bench``, own output folders), and ``make RELEASE=1.2
+bench-lanes`` passed all twelve runs at 16 and 32 lanes. The gate-level, coverage and mutant checks
+were not run again with it.
+
 Not run, and open
 -----------------
 
 * No release run (``make signoff`` from a fresh clone) has been made of 1.2 and 2.2.
-* ``sync_held`` sweeps the distances in one run per class, so the reported N of 126 to 130 is not a
-  case of its own, and distance 128 is reached with 124 posted writes and four held TLPs.
-* The model's counterexample for the old rule, a read held while completions pass it followed by a
-  sync, is not a bench case of its own; ``sync_held`` holds a read and a completion behind passing
-  posted writes.
-* The bench was not built in Verilator at 16 lanes, and the twelve runs take 174 s in Verilator at
-  32 lanes, over the 40 s that sign-off asks for.
-* The review did not check a configuration reset during a sync, or the cycle model.
+* The gate-level, coverage and mutant checks have not run with the three tests of the second bench
+  patch.
+* The bench was not built in Verilator at 16 lanes, and the twelve runs take 159 s in Verilator at
+  32 lanes in sign-off, over the 40 s that it asks for.
+* The review did not check the cycle model. A configuration reset during a sync is covered by
+  ``sync_cfg_reset`` only, and the two points of *IMPU interface* above are open.

@@ -395,11 +395,24 @@ macros and is read after placement, or after the clock tree and its repair in th
      -
      -
      - `Releases 1.2 and 2.2: port repairs <19_releases_1_2_and_2_2.rst>`_
+   * - whole sign-off runs: SIGNOFF PASS at ``impu32-eco1`` and at ``impu-eco2`` (29 checks each,
+       recorded)
+     - ccce2dc
+     - sign-off
+     - +12.8 / +37.7
+     - 0
+     - +10.9 / +7.7
+     -
+     - 0 beyond stock
+     - 21,347 / 19,375 (final)
+     - `Releases 1.2 and 2.2: port repairs <19_releases_1_2_and_2_2.rst>`_
 
 ``signoff.csv`` holds the figures of the sixth sign-off run, written by ``signoff run --record``,
 those of the ECO of release 1.1 under the name ``impu-eco1``, those of the first whole run of
-``impu32``, and those of the second whole run of ``impu32-spare``. The cell area of the ``impu32`` sign-off row is the sign-off command's, after the tree
-and every repair.
+``impu32``, those of the second whole run of ``impu32-spare``, and those of the whole runs of
+``impu32-eco1`` and ``impu-eco2`` that signed off releases 2.2 and 1.2. The cell area of the
+``impu32`` sign-off row and of that last row is the sign-off command's, after the tree and every
+repair.
 
 CI (``.ci/run``, ``make ci NUM_THREADS=8``) took 993 s on commit 7392eba, as its landing record
 gave it, and 20 min 55 s on commit 9183c6c from a fresh clone with an empty build folder and an

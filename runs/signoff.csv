@@ -33,6 +33,23 @@ impu-eco1,setup_slack_ns,0.005957
 impu-eco1,synth_cells,83614
 impu-eco1,timed_endpoints,124544
 impu-eco1,wire_length_um,1.36709e+06
+impu-eco2,bench_cycles,4509
+impu-eco2,bench_latency_cycles,13
+impu-eco2,bench_payload_bits_per_cycle,512
+impu-eco2,bench_rate_pct,100
+impu-eco2,cell_area_um2,19374.8
+impu-eco2,core_area_um2,69007.7
+impu-eco2,die_area_um2,69007.7
+impu-eco2,excepted_endpoints,8
+impu-eco2,exceptions,6
+impu-eco2,hold_slack_ns,0.007673
+impu-eco2,max_delays_ns,0.952
+impu-eco2,period_ns,0.952
+impu-eco2,power_mw,148.03
+impu-eco2,setup_slack_ns,0.037686
+impu-eco2,synth_cells,83280
+impu-eco2,timed_endpoints,123892
+impu-eco2,wire_length_um,1.41701e+06
 impu32,bench_cycles,5251
 impu32,bench_latency_cycles,10
 impu32,bench_payload_bits_per_cycle,512
@@ -51,6 +68,24 @@ impu32,setup_slack_ns,0.025143
 impu32,synth_cells,97474
 impu32,timed_endpoints,133918
 impu32,wire_length_um,1.58695e+06
+impu32-eco1,bench_cycles,5251
+impu32-eco1,bench_latency_cycles,10
+impu32-eco1,bench_payload_bits_per_cycle,512
+impu32-eco1,bench_rate_pct,100
+impu32-eco1,bench_request_rate_pct,100
+impu32-eco1,cell_area_um2,21347.4
+impu32-eco1,core_area_um2,72734.4
+impu32-eco1,die_area_um2,72734.4
+impu32-eco1,excepted_endpoints,8
+impu32-eco1,exceptions,6
+impu32-eco1,hold_slack_ns,0.010899
+impu32-eco1,max_delays_ns,0.952
+impu32-eco1,period_ns,0.952
+impu32-eco1,power_mw,149.212
+impu32-eco1,setup_slack_ns,0.012798
+impu32-eco1,synth_cells,97656
+impu32-eco1,timed_endpoints,133266
+impu32-eco1,wire_length_um,1.54618e+06
 impu32-spare,bench_cycles,5251
 impu32-spare,bench_latency_cycles,10
 impu32-spare,bench_payload_bits_per_cycle,512
