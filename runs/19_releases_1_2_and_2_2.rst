@@ -325,15 +325,23 @@ The surviving mutants are those of 2.1 and 1.1: the bank read choice of the send
 
 The bench patch ``03_sync_wrap_and_cfg_reset_bench`` came after these runs. With it, sign-off's
 bench check passed at both levels (``--only bench``, own output folders), and ``make RELEASE=1.2
-bench-lanes`` passed all twelve runs at 16 and 32 lanes. The gate-level, coverage and mutant checks
-were not run again with it.
+bench-lanes`` passed all twelve runs at 16 and 32 lanes. With it, a partial sign-off run of
+``impu-eco2`` (``--only gatesim,coverage,mutants -j 12``, 36 minutes) passed the gate-level runs on
+both netlists, coverage at 98.8% of lines and 97.8% of branches, and 29 of 30 and 19 of 20 mutants
+with the same survivors. The CI rehearsal of commit ca81a6f gave the same coverage and mutant
+figures at ``impu32-eco1`` as its whole run, and a partial run of ``impu32-eco1`` (``--only gatesim
+-j 6``, 29 minutes) passed the gate-level runs on both netlists.
+
+The hand-off views of 1.2 in the build folder of these runs predated the port buffer, so ``make
+RELEASE=1.2 handoff`` was run again on the signed-off layout, and its read-back passed. Each timing
+view is written in a session with its corner alone, and the fast views keep their own
+clock-to-output: ``tx_hdr_valid`` rises 310 ps after ``core_clk`` at FF against 532 ps at SS in 1.2,
+and 324 against 549 ps in 2.2, at the smallest load of the tables.
 
 Not run, and open
 -----------------
 
 * No release run (``make signoff`` from a fresh clone) has been made of 1.2 and 2.2.
-* The gate-level, coverage and mutant checks have not run with the three tests of the second bench
-  patch.
 * The bench was not built in Verilator at 16 lanes, and the twelve runs take 159 s in Verilator at
   32 lanes in sign-off, over the 40 s that it asks for.
 * The review did not check the cycle model. A configuration reset during a sync is covered by

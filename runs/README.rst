@@ -456,7 +456,12 @@ passed in 3,804 s (63 min) on commit eb847ff from a fresh clone with an empty ho
 the two whole sign-off runs of 1.2 and 2.2, which held the machine at 25 to 42 GB and two to eight
 busy cores. The fresh build gave the released hashes of 2.2, 2.0, 1.2 and 1.0. It was not repeated
 alone, so its time without that load is not known; the commits after eb847ff change the 1.2 ECO
-stage (the port buffer), the 1.2 hashes, the CI call's source step, and documents.
+stage (the port buffer), the 1.2 hashes, the CI call's source step, and documents. With the second
+bench patch of 1.2 and 2.2, CI passed in 3,066 s (51 min) on commit ca81a6f from a fresh clone with
+an empty home folder, beside a partial sign-off run of ``impu-eco2`` at two jobs.
+Its 32-lane function part caught 29 of 30 mutants and 19 of 20 control mutants with the new tests,
+coverage was 98.8% of lines and 97.7% of branches, and the fresh build gave the released hashes of
+2.2, 2.0, 1.2 and 1.0.
 
 The layout pictures are ``impu_placed.png`` and ``impu_routed.png``, made by
 ``scripts/picture.tcl`` from the placed and final DEF of the sixth sign-off run's layout (commit
